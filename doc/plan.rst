@@ -1,0 +1,521 @@
+Serandite-SCM specification
+===========================
+
+Serandite-SCM is the spatial correlation mixer of the channel emulator. For each of the 32
+taps of one emulated link it forms the 8x8 complex channel matrix H = R G T from the tap's
+gain matrix G, the transmit root T and the receive root R, and sends H to the convolution
+engine. The emulator carries four copies, one per link. The ports, protocols and registers
+are in doc/interface.rst. This note gives the units, the cycle-level schedule, the number
+formats, the memories, clocks, resets, modes, power sequences and the floorplan.
+
+Data flow
+---------
+
+Gains arrive on the gain stream and are written into four gain banks. The tap reader sweeps
+taps 0 to 31 and feeds each tap's gains to the transmit-root array, which forms P = G T. P
+goes through the clamps into the corner-turn buffer. The receive-root array forms H = R P
+from it, and the output packer sends H. In bypass the gain words go from the bank straight
+to the corner-turn buffer, so P = G. Two interpolators blend root drops, loaded over the
+register ring, into the working copies that the arrays read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - domain
+   * - schedule
+     - scm_schedule
+     - always-on
+   * - gain port and bank arbiter
+     - scm_gain_port
+     - always-on
+   * - gain banks, tap reader and bypass path
+     - scm_gain_banks
+     - always-on
+   * - transmit side (partition)
+     - scm_tx, holding scm_side
+     - VDD_TX
+   * - clamps
+     - scm_clamp
+     - always-on
+   * - corner-turn buffer
+     - scm_corner_turn
+     - always-on
+   * - receive side
+     - scm_side
+     - always-on
+   * - output packer
+     - scm_packer
+     - always-on
+   * - register ring node
+     - scm_ring_node (ring_clk), scm_ring_bridge (clk)
+     - always-on
+   * - configuration and status registers, drop bookkeeping
+     - scm_regs
+     - always-on
+   * - power controller
+     - scm_power_ctrl
+     - always-on
+
+scm_side holds one root store, one interpolator, one working copy pair and one root array
+(scm_root_array). The transmit and receive sides are the same module, with the parameter
+TRANSMIT choosing which operand comes from the working copy.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - gain G, product P, coefficient H
+     - 16-bit signed, 15 fraction bits
+   * - root in the root store and on the ring
+     - 12-bit signed, 10 fraction bits, so 1.0 is 1024
+   * - root in a working copy
+     - 16-bit signed, 14 fraction bits, so 1.0 is 16384
+   * - interpolation weight w
+     - 13-bit unsigned, 0 to 4096, where 4096 is 1.0
+
+Array arithmetic. Each output element is
+
+    acc = sum over k of left(i, k) * right(k, j)   (complex, exact)
+
+    out = sat16((acc + 2^13) >> 14)
+
+where >> is an arithmetic shift, applied to the real and imaginary parts separately, and
+sat16 limits to -32768 and 32767. Both arrays use this rule: a 15-bit and a 14-bit fraction
+give 29 fraction bits, and the shift leaves 15. With an identity transmit root (16384 on the
+diagonal, 0 elsewhere) P equals G bit for bit, which is also what the bypass writes.
+
+Interpolation. For drop slots a and b = a + 1 (mod 4) and weight w, each part of each root is
+
+    x = (root_a * (4096 - w) + root_b * w + 128) >> 8
+
+which is exact at w = 0 and w = 4096 (root times 16) and always fits 16 bits.
+
+Word layout
+-----------
+
+Every matrix is 32 words of two complex elements (interface, "Word format"). Word (r, q)
+holds elements (r, 2q) and (r, 2q + 1) and has index {r[2:0], q[1:0]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - address
+     - content
+   * - gain bank b
+     - fakeram_256x64
+     - 4
+     - {tap[4:2], r, q}
+     - taps with tap[1:0] = b
+   * - root store
+     - fakeram7_256x32
+     - 1 a side
+     - {slot[1:0], r[2:0], c[2:0]}
+     - one root: [11:0] real, [27:16] imaginary
+   * - working copy half
+     - fakeram7_128x64
+     - 2 a side
+     - {2'b00, r, q}
+     - one root matrix, 16-bit roots
+   * - corner-turn half
+     - fakeram7_128x64
+     - 2
+     - {2'b00, i, q}
+     - one P matrix
+
+The macros have a typical view only. Simulations use the project's own models in sim/: a
+write overwrites the word, read data are unknown after a cycle without ce_in, and a write with
+an unknown address or enable makes the whole array unknown. Read data are used only in the
+cycle after an enabled read.
+
+Tap schedule
+------------
+
+A tap takes T = 512 / COLUMNS steps, and a sweep is 32 taps. The schedule issues one step a
+cycle, except in hold cycles. Without hold, the first gain read of tap n of sweep m is at edge
+
+    R(n) = 4 + (32 m + n) T
+
+counting from edge 0 of the core reset release. R(0) of a sweep is the transmit sweep
+boundary.
+
+Loop order within a tap. Column c of pair p computes out(i, 2q + c). The step count s
+decodes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - COLUMNS
+     - T
+     - step s
+     - left word read
+     - right word read
+     - words out
+   * - 1
+     - 512
+     - i = s[8:6], j = s[5:3], k = s[2:0], q = j / 2
+     - (i, k / 2) at even k
+     - (k, q)
+     - (i, q) after j odd, k = 7
+   * - 2
+     - 256
+     - i = s[7:5], q = s[4:3], k = s[2:0]
+     - (i, k / 2) at even k
+     - (k, q)
+     - (i, q) after k = 7
+   * - 4
+     - 128
+     - rows 2u and 2u + 1 with u = s[6:5], q = s[4:3], k = s[2:0]
+     - (2u, k / 2) at even k, (2u + 1, k / 2) at odd k
+     - (k, q)
+     - (2u, q) then (2u + 1, q)
+
+At COLUMNS = 4 the second pair runs one cycle behind the first and shares the right word
+through one register, so each left word is used in two consecutive cycles and no memory sees
+two accesses in a cycle. The gain bank of the tap being read is then busy at every step.
+
+The transmit array reads left words from the gain bank and right words from its working
+copy. The receive array reads left words from its working copy and right words from the
+corner-turn half of its tap. Tap n writes corner-turn half n mod 2.
+
+Pipeline depths. An operand for step s reaches scm_side two non-hold cycles after the cycle
+in which s is issued (memory read, then a register after the bank or half mux). Output word
+(i, q) leaves scm_side ARRAY_LATENCY non-hold cycles after the cycle in which its last step is
+issued; ARRAY_LATENCY is set in scm_pkg. The P word is registered once after its clamp and
+written into the corner-turn buffer. The receive schedule runs RX_OFFSET steps behind the
+transmit schedule plus one tap, so receive tap n starts at R(n) + T + RX_OFFSET. RX_OFFSET is
+chosen so that the receive array starts tap n at most 7 cycles after the last P word of tap n
+is written. Later than that, the first P word of tap n + 2 would meet the last reads of tap n
+on the same single-port half. An assertion checks that no corner-turn half is read and
+written in one cycle.
+
+The latency from R(n) to the last coefficient of tap n is 2T plus the depths of both arrays,
+the corner-turn write and read, and the packer, and must stay within 2T + 24. The figures are
+given in the latency budget table, filled in from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - transmit array, last step to P word out (ARRAY_LATENCY)
+     - set in scm_pkg
+   * - clamp register and corner-turn write
+     - 1
+   * - receive start after the last P word written
+     - RX_OFFSET - ARRAY_LATENCY - 1
+   * - receive array, last step to H word out
+     - ARRAY_LATENCY
+   * - packer FIFO and output register
+     - 2
+   * - total above 2T
+     - at most 24
+
+Bypass. The bypass path carries gain word (i, q) from the bank read of step (i, q, k = 2q)
+(at COLUMNS = 1 the step with j = 2q + 1; at COLUMNS = 4 k = 2q for row 2u and 2q + 1 for row
+2u + 1) through a delay line, so that it reaches the corner-turn input in the cycle in which
+the transmit array's P word (i, q) would. The corner-turn input is selected for each word by
+the mode tag that travels with its tap. Tap tags (tap number, sweep parity and mode) travel in
+the always-on side in delay lines of the same depths, so the corner-turn buffer, the receive
+array and the packer never depend on a transmit output for control.
+
+Back-pressure
+-------------
+
+The packer's FIFO holds four words. It raises hold when it holds two or more words and
+coef_ready was low at the last edge, and hold is a register. In a hold cycle no step is
+issued, and every datapath register keeps its value: the schedule, the tap reader, operand
+and pipeline registers, accumulators, tag delay lines, the bypass delay line and the clamp
+register. Each datapath memory sees the same ce_in and addr_in in a hold cycle as in the last
+cycle without hold, with we_in low, so its read data after the hold cycle are those from
+before it. The datapath writes no memory in a hold cycle. The gain port, the interpolators,
+the registers and the ring are not held. The FIFO therefore never receives more than two
+words after hold is raised, and no word is lost. The latency bound is not promised for a tap
+that meets a hold.
+
+Gain banks and arbiter
+----------------------
+
+A taken word sits in the input register, and the arbiter checks and grants it in the next
+cycle: the bank write is issued at the next edge if the rules of the interface note allow
+(interface, "Which gains a tap matrix uses"), or the word moves to the one-word holding
+register. gain_ready is a register, low while the holding register is full or about to be
+filled, and low during the core reset. A bank read through its bank mux to the transmit
+array column takes one cycle, and the bank mux output is registered on the always-on side.
+The tap reader keeps R(n) of the next read of every tap implicit in the schedule: the next
+window of tap n starts when the schedule reaches step 0 of tap n.
+
+Interpolation
+-------------
+
+Each side keeps four drops in its root store. One position (a, w) on the always-on side
+serves both sides, so the two roots of a tap matrix always come from the same drops and
+weight.
+
+At each transmit sweep boundary B, in this order:
+
+#. If a transmit build was started at the previous boundary, its half becomes valid if the
+   build started from loaded slots. The transmit side then swaps to its idle half if that
+   half is valid.
+#. The build position is latched: (a_b, w_b) = (a, w), with the loaded state of slots a_b
+   and a_b + 1 on each side, and whether the receive side was started.
+#. A started transmit side starts building its idle half from (a_b, w_b).
+#. If the receive side is started, the position steps: w' = w + INTERP_STEP. If w' < 4096,
+   w = w'. Otherwise, if slot a + 2 is loaded on the receive side, and also on the transmit
+   side while the transmit side is started, a = a + 1 and w = w' - 4096, and slot a (the old one) is no
+   longer loaded on either side. Otherwise w = 4096, the roots hold at drop a + 1, and
+   ERROR[1] is set.
+#. The power controller takes its decision for the tap that starts at B.
+
+At each receive sweep boundary C, the receive array's step 0 of tap 0:
+
+#. If a receive build was started at the previous boundary, its half becomes valid if the
+   build started from loaded slots. The receive side then swaps to its idle half if valid.
+#. If the receive side was started at the last B, it starts building its idle half from
+   (a_b, w_b).
+#. Coefficients are enabled while the receive active half is valid.
+
+So sweep m + 1 at both arrays uses roots built from the position latched at B of sweep m,
+and the receive array changes roots exactly at its own first read of tap 0. A build reads
+128 roots and writes 32 words, and ends within 200 cycles even with a ring write every
+fourth cycle, far inside the shortest sweep of 4096 cycles. A build is therefore complete at
+the next boundary of its side, and the always-on side marks its half valid then, without
+reading any transmit output. An assertion checks that no build is busy at a boundary.
+
+A root write from the ring is issued to the side in one cycle and done in the next. The
+interpolator pauses its read in that cycle and retries the same address.
+
+After the core reset the position is (0, 0) and stays there until the receive side is
+started. Before the transmit side can serve after a power-up, software reloads the transmit
+slots of the current position, a and a + 1 from the POSITION register, and also a + 2 if the
+weight is near 4096. The transmit side then builds from the same position as the receive side.
+
+Power controller
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - clamps
+     - transmit clock
+     - transmit reset
+     - path
+     - leaves
+   * - OFF
+     - closed
+     - stopped
+     - asserted
+     - bypass
+     - to RESET when pwr_tx_off_req is low and pwr_tx_rail_good high
+   * - RESET
+     - closed
+     - running
+     - asserted
+     - bypass
+     - to IDLE after 16 cycles
+   * - IDLE
+     - closed
+     - running
+     - released
+     - bypass
+     - to OFF on a request; to ACTIVE at a sweep boundary B where tx_enable is set, no
+       request is present and the transmit active half after the swap at B is valid
+   * - ACTIVE
+     - open
+     - running
+     - released
+     - transmit
+     - to DRAIN at a tap boundary with a request or with tx_enable clear
+   * - DRAIN
+     - open
+     - running
+     - released
+     - bypass for new taps
+     - once the last P word of the last transmit tap is written: to OFF with a request,
+       else to IDLE
+
+The core reset puts the controller in OFF, so the chip starts in bypass and runs a transmit
+reset as soon as the rail is good. pwr_tx_rail_good low in RESET, IDLE, ACTIVE or DRAIN takes
+the controller to OFF in the next cycle and sets ERROR[2]. The power inputs are registered
+once, so a request first sampled at edge e acts at the first tap boundary at or after
+e + 2. While the state is OFF or RESET the transmit loaded bits, started flag, copy valid
+flags and active half are held clear on the always-on side.
+
+The clamp enable is the controller's registered clamp-open bit ORed with scan_mode, and it is
+an always-on signal. The transmit clock gate is an ICG on the always-on side, enabled in
+RESET, IDLE, ACTIVE and DRAIN, with its test enable on scan_enable. The transmit reset is a
+register on the always-on side.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - core
+     - clk
+     - 941 ps
+     - drives the core and, through the transmit clock gate, scm_tx
+   * - ring
+     - ring_clk
+     - 5 ns
+     - asynchronous to clk
+   * - scan shift
+     - clk and ring_clk
+     - 10 ns
+     - shift mode only
+
+The only crossings are the resets, each through a two-stage synchronizer in its own domain,
+and the ring handshake. The ring node raises a request level with the frame's fields held in
+registers, and the clk side takes the request on its rising edge after a two-stage
+synchronizer, performs the access and raises an acknowledge with the response held in
+registers, which the ring side takes after its own synchronizer (four-phase). The clk side's
+edge detector resets to "request seen", so a request in flight at a core reset is never
+carried out late. The response registers have no reset, so a response that the ring side
+samples just as the core enters reset is stable. The ring side waits for the acknowledge to
+be low before it raises a new request, and answers op 3 if no acknowledge arrives within its
+16-cycle frame latency.
+
+Clock gating is used throughout. Synthesis puts an ICG on every register group that shares an
+enable, and every such gate is enabled during reset so that synchronous resets reach its
+registers. Clock gates and synchronizers sit behind wrappers (scm_clock_gate, scm_sync).
+
+Resets
+------
+
+Flip-flops use synchronous resets, because the ASAP7 scan flops have no asynchronous reset.
+The lengths and effects are in the interface note ("Resets"). The core reset is released at
+edge 2 after rst_n is sampled high at edge 0. The transmit reset is held for 16 cycles with
+the clock running, which clears every register of scm_tx in its first cycle and leaves margin
+for the clock gate to open.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scm
+     - scm_tx
+   * - tx_on
+     - both rails up, clamps open or closed by the controller
+     - functional
+   * - tx_off
+     - VDD_TX off, clamps closed, bypass
+     - not run
+   * - scan_shift
+     - both rails up, scan_enable and scan_mode high, clamps held open
+     - shift
+
+Scan chains never mix domains or clocks. Chains 0 to 2 lie in scm_tx on clk, are stitched
+inside it and leave through clamps. Chains 3 to 6 are the always-on clk chains and chain 7 the
+ring_clk chain.
+
+Internal interfaces
+-------------------
+
+scm_side ports (both sides):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk, rst
+     - in
+     - 1
+     - clock and synchronous reset, active high
+   * - scan_enable
+     - in
+     - 1
+     - test enable of the clock gates
+   * - hold
+     - in
+     - 1
+     - hold cycle (registered)
+   * - step_valid
+     - in
+     - 1
+     - a step is issued in this cycle
+   * - step
+     - in
+     - 9
+     - step within the tap, 0 to T - 1
+   * - copy_select
+     - in
+     - 1
+     - working copy half read by the array; changes only with step 0 of tap 0
+   * - operand
+     - in
+     - 64
+     - the word from outside for the step issued two non-hold cycles before: the gain word
+       (transmit) or the corner-turn word (receive)
+   * - store_write, store_addr, store_data
+     - in
+     - 1, 8, 24
+     - root store write, done in the next cycle; store_data is {imaginary, real}
+   * - build_start, build_half, build_slot, build_weight
+     - in
+     - 1, 1, 2, 13
+     - start a build of the given half from slots build_slot and build_slot + 1
+   * - build_busy
+     - out
+     - 1
+     - a build is running
+   * - out_valid, out_index, out_word
+     - out
+     - 1, 5, 64
+     - one output word (i, q)
+
+scm_tx ports: clk (the gated transmit clock), tx_rst, scan_enable, scan_in[2:0], and every
+scm_side input above except clk and rst; outputs p_valid, p_index[4:0], p_word[63:0],
+build_busy and scan_out[2:0]. Every scm_tx output goes through one clamp at the top.
+
+Floorplan
+---------
+
+The die is an L of bounding box S by S with the top-right 0.4S by 0.4S notch kept for the
+convolution engine's delay lines. The L's area is 0.84 S squared. At 54% utilization with
+5,678 um2 of macros and about 6,500 um2 of standard cells, S is 164 um, and we take 165 um
+until the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - place
+     - holds
+   * - transmit partition
+     - x 0 to 0.6S, y 0 to 0.40S
+     - scm_tx with its root store and working copies facing its logic
+   * - gain zone
+     - left edge, above the partition
+     - gain pins, gain port, the four banks in two facing pairs, bank mux, tap reader
+   * - corner zone
+     - around the inner corner (0.6S, 0.6S)
+     - clamps along the partition's output edge, bypass mux, corner-turn buffer, receive
+       working copies, receive array, packer
+   * - lower right arm
+     - x 0.6S to S, y 0 to 0.6S
+     - receive root store and interpolator, ring node, registers, power controller
+
+Gain pins enter on the left edge, coefficient pins sit on both notch edges near the inner
+corner, and ring, power, test, clock and reset pins use the bottom edge of the lower right
+arm. Signals use M1 to M7, power M8 and M9. Bumps sit on a 40 um pitch, and VDD_TX bumps only
+over the partition.
