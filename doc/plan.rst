@@ -180,7 +180,9 @@ decodes as follows.
 
 At COLUMNS = 4 the second pair runs one cycle behind the first and shares the right word
 through one register, so each left word is used in two consecutive cycles and no memory sees
-two accesses in a cycle. The gain bank of the tap being read is then busy at every step.
+two accesses in a cycle. The receive array then gives word (2u + 1, q) one cycle after word
+(2u, q), and the packer holds the odd row and sends it after word (2u, 3), so that the
+coefficient stream keeps its index order; this adds three cycles to the latency. The gain bank of the tap being read is then busy at every step.
 
 The transmit array reads left words from the gain bank and right words from its working
 copy. The receive array reads left words from its working copy and right words from the
@@ -211,13 +213,15 @@ given in the latency budget table, filled in from the RTL.
    * - clamp register and corner-turn write
      - 1
    * - receive start after the last P word written
-     - RX_OFFSET - ARRAY_LATENCY - 1
+     - RX_OFFSET - ARRAY_LATENCY
    * - receive array, last step to H word out
      - ARRAY_LATENCY
    * - packer FIFO and output register
      - 2
+   * - less one step per array, since a tap's last step is T - 1
+     - -2
    * - total above 2T
-     - at most 24
+     - at most 24 (16 at COLUMNS = 2 with ARRAY_LATENCY = 7)
 
 Bypass. The bypass path carries gain word (i, q) from the bank read of step (i, q, k = 2q)
 (at COLUMNS = 1 the step with j = 2q + 1; at COLUMNS = 4 k = 2q for row 2u and 2q + 1 for row
