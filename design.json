@@ -7,7 +7,27 @@
     "rtl/scm_sram_128x64.sv",
     "rtl/scm_clock_gate.sv",
     "rtl/scm_sync.sv",
-    "rtl/scm_clamp.sv"
+    "rtl/scm_clamp.sv",
+    "rtl/scm_reset_sync.sv",
+    "rtl/scm_step_decode.sv",
+    "rtl/scm_tag_line.sv",
+    "rtl/scm_complex_mac.sv",
+    "rtl/scm_root_array.sv",
+    "rtl/scm_interpolator.sv",
+    "rtl/scm_side.sv",
+    "rtl/scm_schedule.sv",
+    "rtl/scm_interp.sv",
+    "rtl/scm_regs.sv",
+    "rtl/scm_power_ctrl.sv",
+    "rtl/scm_gain_port.sv",
+    "rtl/scm_gain_banks.sv",
+    "rtl/scm_tx_clamps.sv",
+    "rtl/scm_corner_turn.sv",
+    "rtl/scm_packer.sv",
+    "rtl/scm_ring_node.sv",
+    "rtl/scm_ring_bridge.sv",
+    "rtl/scm_tx.sv",
+    "rtl/scm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,7 +47,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/scm_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "scm_tx"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/scm_tx_on.sdc"]},
   "goal": {"figure": null, "claimed": null},

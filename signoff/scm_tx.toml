@@ -1,0 +1,47 @@
+include = "signoff/scm_tx.limits.toml"
+design = "designs/scm_tx.json"
+
+[files]
+synth = "build/scm_tx/1_synth.v"
+odb = "build/scm_tx/final.odb"
+gds = "build/scm_tx/final.gds"
+
+[[mode]]
+name = "tx_on"
+sdc = ["constraints/scm_tx_tx_on.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scm_tx_scan_shift.sdc"]
+
+# The partition's port budgets: the top takes 40% of the period for an input and 20% for an
+# output, which reaches its clamp and the clamp register beside the partition.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "synthesis makes every flop a scan flop on scan_enable, and the chains from scan_in to scan_out are stitched after placement"
