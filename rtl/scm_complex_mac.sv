@@ -37,37 +37,44 @@ module scm_complex_mac (
     end
   end
 
-  // COMPLEX PRODUCT
-  function automatic logic signed [32:0] place(input logic signed [16:0] value, input int shift);
-    return 33'(value) <<< shift;
+  // REAL PRODUCTS
+  // The four 16 by 16 products are formed here and combined in the accumulator, so that each
+  // stage adds at most four terms. Eight terms in one stage missed the period by 68 ps after
+  // placement.
+  function automatic logic signed [31:0] combine(
+    input logic signed [16:0] low_low,
+    input logic signed [16:0] low_high,
+    input logic signed [16:0] high_low,
+    input logic signed [16:0] high_high
+  );
+    return 32'(low_low) + (32'(low_high) <<< 8) + (32'(high_low) <<< 8) + (32'(high_high) <<< 16);
   endfunction
 
-  logic signed [32:0] product_real;
-  logic signed [32:0] product_imag;
+  logic signed [31:0] product_real_real;     // left real times right real
+  logic signed [31:0] product_imag_imag;
+  logic signed [31:0] product_real_imag;     // left real times right imaginary
+  logic signed [31:0] product_imag_real;
 
   always_ff @(posedge clk) begin
     if (product_enable) begin
-      product_real <= place(byte_product[0][0], 0) + place(byte_product[0][1], 8)
-                    + place(byte_product[1][0], 8) + place(byte_product[1][1], 16)
-                    - place(byte_product[2][2], 0) - place(byte_product[2][3], 8)
-                    - place(byte_product[3][2], 8) - place(byte_product[3][3], 16);
-      product_imag <= place(byte_product[0][2], 0) + place(byte_product[0][3], 8)
-                    + place(byte_product[1][2], 8) + place(byte_product[1][3], 16)
-                    + place(byte_product[2][0], 0) + place(byte_product[2][1], 8)
-                    + place(byte_product[3][0], 8) + place(byte_product[3][1], 16);
+      product_real_real <= combine(byte_product[0][0], byte_product[0][1], byte_product[1][0], byte_product[1][1]);
+      product_imag_imag <= combine(byte_product[2][2], byte_product[2][3], byte_product[3][2], byte_product[3][3]);
+      product_real_imag <= combine(byte_product[0][2], byte_product[0][3], byte_product[1][2], byte_product[1][3]);
+      product_imag_real <= combine(byte_product[2][0], byte_product[2][1], byte_product[3][0], byte_product[3][1]);
     end
   end
 
   // ACCUMULATE OVER K
+  logic signed [35:0] base_real;
+  logic signed [35:0] base_imag;
+
+  assign base_real = accumulate_first ? 36'sd0 : acc_real;
+  assign base_imag = accumulate_first ? 36'sd0 : acc_imag;
+
   always_ff @(posedge clk) begin
     if (accumulate_enable) begin
-      if (accumulate_first) begin
-        acc_real <= 36'(product_real);
-        acc_imag <= 36'(product_imag);
-      end else begin
-        acc_real <= acc_real + 36'(product_real);
-        acc_imag <= acc_imag + 36'(product_imag);
-      end
+      acc_real <= base_real + 36'(product_real_real) - 36'(product_imag_imag);
+      acc_imag <= base_imag + 36'(product_real_imag) + 36'(product_imag_real);
     end
   end
 
