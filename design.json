@@ -43,7 +43,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=tx_off", "+test=identity", "+test=conflicts", "+test=backpressure", "+test=ring", "+test=resets", "+test=power", "+test=resets +seed=2", "+test=resets +seed=3", "+test=backpressure +seed=2", "+test=ring +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/scm_model.py",

@@ -125,7 +125,8 @@ Ports
      - out
      - 1
      - clk
-     - the transmit side is clamped and held in reset, VDD_TX may be cut
+     - answers the request: high while the power state is OFF and pwr_tx_off_req is high, so
+       VDD_TX may be cut
    * - pwr_tx_active
      - out
      - 1
@@ -410,11 +411,13 @@ handshake with the power manager.
 #. The controller starts power-up only with pwr_tx_off_req low and pwr_tx_rail_good high. It
    then lowers pwr_tx_off_ack and runs the transmit reset.
 
-A request withdrawn before the controller has acted on it (before the next tap boundary, or
-before it leaves IDLE) is dropped. A request withdrawn later lets the power-down finish,
-pwr_tx_off_ack rises, and power-up follows at once because the request is low and the rail
-good. pwr_tx_rail_good low at any time outside OFF closes the clamps in the next cycle, sets
-ERROR[2] and takes the controller to OFF, so a new transmit reset always follows. Coefficients
+A request withdrawn before the controller has acted on it (before the next tap boundary in
+ACTIVE) is dropped. One withdrawn while the controller drains lets the drain finish and
+returns it to IDLE with no ack. One withdrawn after the ack rose starts power-up at once if
+the rail is good, and the ack falls. pwr_tx_rail_good low at any time outside OFF closes the
+clamps in the next cycle, sets ERROR[2] and takes the controller to OFF, so a new transmit
+reset always follows; the ack stays low then unless a request is present, and power-up
+starts when the rail is good again. Coefficients
 of taps in flight at such a loss are wrong, and the taps after it take the bypass path.
 
 pwr_tx_active is high while the power state is ACTIVE, that is while taps are formed through
