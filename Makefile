@@ -1,6 +1,8 @@
 # SETTINGS
 THREADS := 4
-OPENROAD := openroad -threads $(THREADS) -no_init -exit
+# CPUS pins every OpenROAD run to those cores (taskset list, such as 8-11).
+CPUS ?=
+OPENROAD := $(if $(CPUS),taskset -c $(CPUS) )openroad -threads $(THREADS) -no_init -exit
 YOSYS := yosys
 SIGNOFF := signoff
 SIGNOFF_RUN := $(SIGNOFF) run -j $(THREADS)
@@ -22,9 +24,16 @@ FLOORPLAN_DB := 2_floorplan.odb
 PDN_DB := 3_pdn.odb
 PLACE_DB := 4_place.odb
 ABSTRACT_VIEW := scm_tx_FF.lib
+CTS_DB := 6_cts.odb
+GRT_DB := 7_grt.odb
+ROUTE_DB := 8_route.odb
+ECO_DB := 9_eco.odb
+FINAL_GDS := final.gds
 
 .PHONY: synth-scm_tx floorplan-scm_tx pdn-scm_tx place-scm_tx abstract-scm_tx
 .PHONY: synth-scm floorplan-scm pdn-scm bumps-scm place-scm
+.PHONY: cts-scm_tx route-scm_tx eco-scm_tx final-scm_tx signoff-scm_tx
+.PHONY: cts-scm route-scm eco-scm final-scm signoff-scm
 .PHONY: ci-flow early test model clean
 
 # STAGE RUNNER
@@ -64,8 +73,11 @@ pdn-scm_tx: floorplan-scm_tx
 place-scm_tx: pdn-scm_tx
 	$(call stage,scm_tx,place,cat flow/place.tcl flow/platform.tcl constraints/scm_tx_tx_on.sdc constraints/scm_tx_views.sdc build/scm_tx/pdn.hash,$(PLACE_DB),$(OPENROAD) flow/place.tcl)
 
-abstract-scm_tx: place-scm_tx
-	$(call stage,scm_tx,abstract,cat flow/abstract.tcl flow/platform.tcl constraints/scm_tx_views.sdc build/scm_tx/place.hash,$(ABSTRACT_VIEW),$(OPENROAD) flow/abstract.tcl)
+# The top is built against the routed partition, so that it sees the partition's real clock
+# latency. CI places the top against the placed partition (ABSTRACT_FROM=place).
+ABSTRACT_FROM ?= final
+abstract-scm_tx: $(ABSTRACT_FROM)-scm_tx
+	$(call stage,scm_tx,abstract,cat flow/abstract.tcl flow/platform.tcl constraints/scm_tx_views.sdc build/scm_tx/$(ABSTRACT_FROM).hash,$(ABSTRACT_VIEW),$(OPENROAD) flow/abstract.tcl)
 
 # TOP
 synth-scm:
@@ -84,8 +96,64 @@ bumps-scm: pdn-scm
 place-scm: pdn-scm
 	$(call stage,scm,place,cat flow/place.tcl flow/platform.tcl constraints/scm_tx_on.sdc build/scm/pdn.hash,$(PLACE_DB),$(OPENROAD) flow/place.tcl)
 
+# SCAN
+.PHONY: scan-scm_tx scan-scm scan-sim
+
+SCAN_DB := 5_scan.odb
+
+scan-scm_tx: place-scm_tx
+	$(call stage,scm_tx,scan,cat flow/scan.tcl flow/platform.tcl constraints/scm_tx_scan_shift.sdc build/scm_tx/place.hash,$(SCAN_DB),$(OPENROAD) flow/scan.tcl)
+
+scan-scm: place-scm
+	$(call stage,scm,scan,cat flow/scan.tcl flow/platform.tcl constraints/scm_scan_shift.sdc build/scm/place.hash,$(SCAN_DB),$(OPENROAD) flow/scan.tcl)
+
+# The shift simulation of both stitched levels takes about three minutes, so CI leaves it out.
+scan-sim: scan-scm_tx scan-scm
+	scripts/scan_sim.sh
+
+# BACK END
+# Clock tree, global and detailed route, the ECO on the routed database, then fill and GDS.
+TX_SDC := constraints/scm_tx_tx_on.sdc constraints/scm_tx_views.sdc
+TOP_SDC := constraints/scm_tx_on.sdc
+
+cts-scm_tx: scan-scm_tx
+	$(call stage,scm_tx,cts,cat flow/cts.tcl flow/platform.tcl $(TX_SDC) build/scm_tx/scan.hash,$(CTS_DB),$(OPENROAD) flow/cts.tcl)
+
+route-scm_tx: cts-scm_tx
+	$(call stage,scm_tx,grt,cat flow/grt.tcl flow/platform.tcl $(TX_SDC) build/scm_tx/cts.hash,$(GRT_DB),$(OPENROAD) flow/grt.tcl)
+	$(call stage,scm_tx,drt,cat flow/drt.tcl flow/platform.tcl build/scm_tx/grt.hash,$(ROUTE_DB),$(OPENROAD) flow/drt.tcl)
+
+eco-scm_tx: route-scm_tx
+	$(call stage,scm_tx,eco,cat flow/eco.tcl flow/platform.tcl $(TX_SDC) build/scm_tx/drt.hash,$(ECO_DB),$(OPENROAD) flow/eco.tcl)
+
+final-scm_tx: eco-scm_tx
+	$(call stage,scm_tx,final,cat flow/final.tcl flow/platform.tcl build/scm_tx/eco.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
+
+cts-scm: scan-scm
+	$(call stage,scm,cts,cat flow/cts.tcl flow/platform.tcl $(TOP_SDC) build/scm/scan.hash,$(CTS_DB),$(OPENROAD) flow/cts.tcl)
+
+route-scm: cts-scm
+	$(call stage,scm,grt,cat flow/grt.tcl flow/platform.tcl $(TOP_SDC) build/scm/cts.hash,$(GRT_DB),$(OPENROAD) flow/grt.tcl)
+	$(call stage,scm,drt,cat flow/drt.tcl flow/platform.tcl build/scm/grt.hash,$(ROUTE_DB),$(OPENROAD) flow/drt.tcl)
+
+eco-scm: route-scm
+	$(call stage,scm,eco,cat flow/eco.tcl flow/platform.tcl $(TOP_SDC) build/scm/drt.hash,$(ECO_DB),$(OPENROAD) flow/eco.tcl)
+
+# The top's GDS takes in the partition's.
+final-scm: eco-scm final-scm_tx
+	$(call stage,scm,final,cat flow/final.tcl flow/platform.tcl build/scm/eco.hash build/scm_tx/final.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
+
+# SIGN-OFF
+# The top's run needs a passing run of the partition under build/signoff (check levels).
+signoff-scm_tx: final-scm_tx
+	$(SIGNOFF_RUN) signoff/scm_tx.toml --out build/signoff/scm_tx
+
+signoff-scm: final-scm bumps-scm
+	$(SIGNOFF_RUN) signoff/scm.toml --out build/signoff/scm
+
 # CHECKS
-ci-flow: place-scm
+ci-flow:
+	$(MAKE) place-scm ABSTRACT_FROM=place
 
 early: place-scm_tx place-scm
 	$(SIGNOFF_RUN) signoff/scm_tx.toml --early build/scm_tx/$(PLACE_DB) --out build/signoff-early/scm_tx

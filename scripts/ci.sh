@@ -24,13 +24,17 @@ step() {
 
 step model make model
 step xprop scripts/xprop.sh
-step function-scm_tx signoff run signoff/scm_tx.toml --only lock,design,bench --out build/ci/scm_tx
-step function-scm signoff run signoff/scm.toml --only lock,design,bench --out build/ci/scm
-step flow make place-scm_tx place-scm
-step early make early
-if [ -e scripts/check_floorplan.py ]; then
-  step floorplan python3 scripts/check_floorplan.py
-fi
+step function-scm_tx signoff run signoff/scm_tx.toml --only lock,design,bench,coverage,mutants --out build/ci/scm_tx
+step function-scm signoff run signoff/scm.toml --only lock,design,bench,coverage,mutants --out build/ci/scm
+
+# The flow runs through placement and scan stitching; the top is placed against the placed
+# partition's abstract.
+step flow make ci-flow scan-scm_tx scan-scm ABSTRACT_FROM=place
+step early make early ABSTRACT_FROM=place
+for level in scm_tx scm; do
+  step floorplan-$level env DESIGN=$level BUILD=build/$level CHECK_DB=build/$level/5_scan.odb \
+    openroad -no_init -exit scripts/check_floorplan.tcl
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

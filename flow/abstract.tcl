@@ -1,0 +1,43 @@
+# VIEW is unset for the whole job, or the corner (SS, TT, FF) whose Liberty one session writes.
+# Each Liberty gets a session of its own, because with several corners loaded every view
+# takes the slow corner's clock-to-output.
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : ""}]
+if {$view ne ""} {
+  set ::env(CORNER) $view
+}
+
+# The views come from the latest database of the partition: routed, then with its clock tree,
+# then stitched, then placed.
+foreach stage {final 6_cts 5_scan 4_place} {
+  set stage_input $::env(BUILD)/$stage.odb
+  if {[file exists $stage_input]} break
+}
+source flow/platform.tcl
+
+# PHYSICAL VIEW
+# Every layer that the partition uses is closed whole, so the top routes no signal across it
+# and reaches its supply pins from M9.
+if {$view eq ""} {
+  puts "abstract: views of $stage_input"
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD)/scm_tx.lef
+  foreach corner_name {SS TT FF} {
+    set ::env(VIEW) $corner_name
+    exec openroad -threads $::env(THREADS) -no_init -exit flow/abstract.tcl >@ stdout 2>@ stderr
+  }
+  exit
+}
+
+# TIMING VIEW
+# The views' SDC gives the clock port no driving cell, because write_timing_model would add
+# that cell's delay to every arc and hide hold at the top.
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/scm_tx_views.sdc"}]
+set spef_file [file rootname $stage_input].spef
+set clock_tree_built [expr {$stage in {final 6_cts}}]
+read_sdc $sdc_file
+if {$stage eq "final" && [file exists $spef_file]} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name scm_tx_$corner -cell_name scm_tx $::env(BUILD)/scm_tx_$corner.lib
