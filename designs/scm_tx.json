@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "tx_rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "tx_rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "scm_tb",
     "files": [
@@ -40,17 +48,46 @@
       "tb/scm_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=tx_off",
+      "+test=identity",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=resets",
+      "+test=power",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=backpressure +seed=2",
+      "+test=ring +seed=2"
+    ],
     "instance": "dut.u_tx"
   },
   "spec": "doc/plan.rst",
   "model": "model/scm_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/scm_tx_tx_on.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/scm_tx_tx_on.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
