@@ -221,7 +221,7 @@ given in the latency budget table, filled in from the RTL.
    * - less one step per array, since a tap's last step is T - 1
      - -2
    * - total above 2T
-     - at most 24 (16 at COLUMNS = 2 with ARRAY_LATENCY = 7)
+     - at most 24 (18 at COLUMNS = 2 with ARRAY_LATENCY = 8)
 
 Bypass. The bypass path carries gain word (i, q) from the bank read of step (i, q, k = 2q)
 (at COLUMNS = 1 the step with j = 2q + 1; at COLUMNS = 4 k = 2q for row 2u and 2q + 1 for row

@@ -3,6 +3,7 @@ module scm_complex_mac (
   input  logic               clk,
   input  logic               partial_enable,
   input  logic               product_enable,
+  input  logic               sum_enable,
   input  logic               accumulate_enable,
   input  logic               accumulate_first,
   input  logic [31:0]        left,
@@ -38,9 +39,10 @@ module scm_complex_mac (
   end
 
   // REAL PRODUCTS
-  // The four 16 by 16 products are formed here and combined in the accumulator, so that each
-  // stage adds at most four terms. Eight terms in one stage missed the period by 68 ps after
-  // placement.
+  // The four 16 by 16 products are formed here, their differences and sums in the next stage
+  // and the accumulation in the one after, so that no stage adds more than four terms. Eight
+  // terms in one stage missed the period by 68 ps after placement, and the accumulator with
+  // three terms by 64 ps at the top.
   function automatic logic signed [31:0] combine(
     input logic signed [16:0] low_low,
     input logic signed [16:0] low_high,
@@ -64,17 +66,27 @@ module scm_complex_mac (
     end
   end
 
-  // ACCUMULATE OVER K
-  logic signed [35:0] base_real;
-  logic signed [35:0] base_imag;
-
-  assign base_real = accumulate_first ? 36'sd0 : acc_real;
-  assign base_imag = accumulate_first ? 36'sd0 : acc_imag;
+  // PART SUMS
+  logic signed [32:0] sum_real;
+  logic signed [32:0] sum_imag;
 
   always_ff @(posedge clk) begin
+    if (sum_enable) begin
+      sum_real <= 33'(product_real_real) - 33'(product_imag_imag);
+      sum_imag <= 33'(product_real_imag) + 33'(product_imag_real);
+    end
+  end
+
+  // ACCUMULATE OVER K
+  always_ff @(posedge clk) begin
     if (accumulate_enable) begin
-      acc_real <= base_real + 36'(product_real_real) - 36'(product_imag_imag);
-      acc_imag <= base_imag + 36'(product_real_imag) + 36'(product_imag_real);
+      if (accumulate_first) begin
+        acc_real <= 36'(sum_real);
+        acc_imag <= 36'(sum_imag);
+      end else begin
+        acc_real <= acc_real + 36'(sum_real);
+        acc_imag <= acc_imag + 36'(sum_imag);
+      end
     end
   end
 

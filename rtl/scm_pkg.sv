@@ -10,7 +10,7 @@ package scm_pkg;
 
   // PIPELINE
   localparam int OPERAND_LATENCY = 2;          // issue to operand at scm_side
-  localparam int ARRAY_LATENCY = 7;            // last step issued to out_valid of scm_side
+  localparam int ARRAY_LATENCY = 8;            // last step issued to out_valid of scm_side
   localparam int FIRST_READ_EDGE = 4;          // edge of R(0) after rst_n is sampled high
 
   // POWER CONTROL

@@ -176,9 +176,14 @@ module scm_root_array
   logic       c_word_end [PAIRS];
   logic [4:0] c_index    [PAIRS];
   logic       d_valid    [PAIRS];
+  logic       d_first    [PAIRS];
   logic       d_last     [PAIRS];
   logic       d_word_end [PAIRS];
   logic [4:0] d_index    [PAIRS];
+  logic       e_valid    [PAIRS];
+  logic       e_last     [PAIRS];
+  logic       e_word_end [PAIRS];
+  logic [4:0] e_index    [PAIRS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,10 +208,12 @@ module scm_root_array
         b_valid[pair] <= 1'b0;
         c_valid[pair] <= 1'b0;
         d_valid[pair] <= 1'b0;
+        e_valid[pair] <= 1'b0;
       end else if (advance) begin
         b_valid[pair] <= a_valid[pair];
         c_valid[pair] <= b_valid[pair];
         d_valid[pair] <= c_valid[pair];
+        e_valid[pair] <= d_valid[pair];
       end
     end
 
@@ -230,9 +237,18 @@ module scm_root_array
 
     always_ff @(posedge clk) begin
       if (advance && c_valid[pair]) begin
+        d_first[pair] <= c_first[pair];
         d_last[pair] <= c_last[pair];
         d_word_end[pair] <= c_word_end[pair];
         d_index[pair] <= c_index[pair];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && d_valid[pair]) begin
+        e_last[pair] <= d_last[pair];
+        e_word_end[pair] <= d_word_end[pair];
+        e_index[pair] <= d_index[pair];
       end
     end
   end
@@ -322,8 +338,9 @@ module scm_root_array
       .clk               (clk),
       .partial_enable    (advance && a_valid[column / 2]),
       .product_enable    (advance && b_valid[column / 2]),
-      .accumulate_enable (advance && c_valid[column / 2]),
-      .accumulate_first  (c_first[column / 2]),
+      .sum_enable        (advance && c_valid[column / 2]),
+      .accumulate_enable (advance && d_valid[column / 2]),
+      .accumulate_first  (d_first[column / 2]),
       .left              (left_element[column / 2]),
       .right             (right_element[column]),
       .acc_real          (acc_real[column]),
@@ -357,8 +374,8 @@ module scm_root_array
     logic column_done;
     logic word_done;
 
-    assign column_done = d_valid[0] && d_last[0];
-    assign word_done = d_valid[0] && d_word_end[0];
+    assign column_done = e_valid[0] && e_last[0];
+    assign word_done = e_valid[0] && e_word_end[0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -377,7 +394,7 @@ module scm_root_array
     always_ff @(posedge clk) begin
       if (advance && word_done) begin
         out_word[63:32] <= column_result[0];
-        out_index <= d_index[0];
+        out_index <= e_index[0];
       end
     end
   end else begin : g_out_pairs
@@ -386,8 +403,8 @@ module scm_root_array
     logic [63:0]      pair_word [PAIRS];
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-      assign pair_done[pair] = d_valid[pair] && d_last[pair];
-      assign pair_word_end[pair] = d_valid[pair] && d_word_end[pair];
+      assign pair_done[pair] = e_valid[pair] && e_last[pair];
+      assign pair_word_end[pair] = e_valid[pair] && e_word_end[pair];
       assign pair_word[pair] = {column_result[2 * pair + 1], column_result[2 * pair]};
     end
 
@@ -404,10 +421,10 @@ module scm_root_array
       if (advance && |pair_done) begin
         if (pair_done[0]) begin
           out_word <= pair_word[0];
-          out_index <= d_index[0];
+          out_index <= e_index[0];
         end else begin
           out_word <= pair_word[PAIRS - 1];
-          out_index <= d_index[PAIRS - 1];
+          out_index <= e_index[PAIRS - 1];
         end
       end
     end
