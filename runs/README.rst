@@ -1,0 +1,119 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at SS (ideal clocks before the tree)
+and hold at the stage's own corner; a dash means the stage does not measure it. Areas are
+standard cell area from the stage report; utilization is the floorplan check's figure over
+the partition rectangle or over the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, utilization
+   * - P1
+     - 613d0f1
+     - scm_tx
+     - place
+     - -37.9
+     - -367.6
+     - -8.0
+     - -
+     - -
+     - 3,461 um2
+   * - P1
+     - 613d0f1
+     - scm
+     - place
+     - -42.1
+     - -422.7
+     - -8.1
+     - -
+     - -
+     - 14,763 um2
+   * - P2
+     - 613d0f1 and later edits, uncommitted
+     - scm_tx
+     - place
+     - -68.4
+     - -270.5
+     - -8.0
+     - 0 (trial)
+     - -
+     - 53.9% of the rectangle
+   * - P2
+     - same
+     - scm
+     - place
+     - -30.7
+     - -242.7
+     - -8.0
+     - 0 (trial)
+     - -
+     - 51.3% of the L
+   * - P3
+     - 027354f
+     - scm_tx
+     - place
+     - +18.7
+     - 0
+     - -7.9
+     - -
+     - -
+     - 3,525 um2, 53.9% of the rectangle
+   * - P3
+     - 027354f
+     - scm
+     - place
+     - -63.9
+     - -774.5
+     - -8.1
+     - -
+     - -
+     - 14,818 um2, 51.6% of the L
+   * - C3
+     - 027354f
+     - scm_tx
+     - cts, then global route with repair
+     - +0.6
+     - 0
+     - +15.0 (FF)
+     - -
+     - -
+     -
+   * - P4
+     - 8cdc654
+     - scm_tx
+     - place
+     - +33.9
+     - 0
+     - -7.9
+     - -
+     - -
+     - 3,644 um2
+   * - P4
+     - 8cdc654
+     - scm
+     - place
+     - +24.5
+     - 0
+     - -8.1
+     - -
+     - -
+     - 14,895 um2
+
+P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
+the landing script with the same figures. P4 ran from scratch design files that name the
+same sources as 8cdc654 (build/trial/tx2, build/trial/top2). Records: placement.rst (P1 to
+P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
+function.rst (bench, coverage and mutants).
+
+Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4.
