@@ -21,7 +21,7 @@ The twelve bench runs (tb/scm_tb.sv, eight tests and four extra seeds) were run 
      - 530 - 512 = 18 cycles
      - at most 24
    * - coverage
-     - lines and branches above 90% (99.0% and 98.9% at 6df942e)
+     - 99.0% of lines, 98.9% of branches
      - 90%
    * - mutants, all modules
      - 28 of 30 caught
