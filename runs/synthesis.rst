@@ -93,3 +93,7 @@ same as above.
 COLUMNS = 2 comes nearest to the planned 50,000 cells. At COLUMNS = 4 the scm_tx rectangle of
 0.6S by 0.40S would be 81% full before any repair or clock tree buffer, so that setting would
 also need a larger outline. Timing was not checked at COLUMNS = 1 or 4.
+
+At COLUMNS = 4 the second pair works on row i + 1 and shares the right word (review finding
+R6). That schedule is in the RTL and passed the root array's unit bench at COLUMNS = 4, but
+it was not taken through the top-level bench or the flow, since COLUMNS stays at 2.

@@ -7,24 +7,33 @@ convolution engine. The transmit side sits in its own switched supply, VDD_TX, a
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
 at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
 
-**Status: not signed off.** See "Targets" for what is closed and open.
+**Status: not signed off.** Both levels are placed at full size and meet setup at SS after
+placement; the bench, coverage and mutants pass. Clock trees, routing, extraction, GDS and a
+full `signoff run` are not done yet, so most sign-off checks have not run.
 
-Layout picture: to follow with the first placed top (runs/).
+![placed top, run P4](runs/scm_place.png)
+
+The placed top (run P4, RTL 8cdc654): the transmit partition scm_tx at the bottom left, the
+four gain banks above it, the corner-turn and receive working copies around the inner corner,
+and the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-Figures are filled in from the run named beside each; a dash means not measured yet.
+Figures come from the run named beside each (runs/README.rst); a dash means not measured
+yet. The figures are from commit 8cdc654.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) | - | - |
-| ring clock | 5 ns | - | - |
-| tap period x columns | at most 512 cycles | - | - |
-| tap latency above two tap periods | at most 24 cycles | - | - |
-| SLVT share | at most 32% of cells | - | - |
-| utilization over the L | 54% | - | - |
-| static IR drop, both levels added | at most 3% | - | - |
-| sign-off | SIGNOFF PASS at both levels | - | - |
+| core clock | 941 ps (1.0625 GHz) | placed setup slack at SS, ideal clocks: scm_tx +33.9 ps, scm +24.5 ps | P4 |
+| hold | 8 ps uncertainty, SS and FF | not measured after a clock tree at this RTL | - |
+| ring clock | 5 ns | constrained; no slack figure yet | early |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | bench workload |
+| tap latency above two tap periods | at most 24 cycles | 18 | bench workload |
+| SLVT share | at most 32% of cells | 4.2% of the top's cells at synthesis | P4 |
+| utilization over the L | 54% | 52.5% (partition rectangle 55.8%) | P4 |
+| static IR drop, both levels added | at most 3% | not measured by sign-off yet | - |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0%, 98.9%; 28 of 30 and 15 of 20 | function |
+| sign-off | SIGNOFF PASS at both levels | not run in full | - |
 
 ## Layout of the repository
 
@@ -51,4 +60,9 @@ link to a cache folder.
 
 ## Test
 
-    make test
+    scripts/ci.sh
+
+This runs the model's tests, the four-state reset check, signoff's lock, design, bench,
+coverage and mutant groups at both levels, the flow through placement and scan stitching,
+early sign-off on the placed databases and the floorplan check. `.ci/run` installs what it
+needs and calls it. The full flow to GDS and sign-off is `make signoff-scm` (hours).
