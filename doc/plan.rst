@@ -427,7 +427,36 @@ Modes
 
 Scan chains never mix domains or clocks. Chains 0 to 2 lie in scm_tx on clk, are stitched
 inside it and leave through clamps. Chains 3 to 6 are the always-on clk chains and chain 7 the
-ring_clk chain.
+ring_clk chain. Every flop is an SDFHx1, whose only output is QN, so a chain of odd length
+inverts. The chains are stitched on the placed database in location order (flow/scan.tcl), and
+lengths within one clock differ by at most one. No chain ends on a synchronizer's first stage,
+and every first stage is followed in its chain by its own second stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - domain
+     - flops per chain (RTL 1615357)
+   * - 0 to 2
+     - scm_tx
+     - clk, through the transmit clock gate
+     - VDD_TX
+     - 499, 499, 498
+   * - 3 to 6
+     - scm
+     - clk
+     - VDD
+     - 793, 792, 792, 792
+   * - 7
+     - scm
+     - ring_clk
+     - VDD
+     - 297
+
+The lengths move with the RTL; runs/scan.rst has the run that gave them.
 
 Internal interfaces
 -------------------
