@@ -112,7 +112,9 @@ the partition rectangle or over the L.
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
-same sources as 8cdc654 (build/trial/tx2, build/trial/top2). Records: placement.rst (P1 to
+same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing script
+(scripts/ci.sh) repeated it from a clean clone of cac4213 through make with the same
+figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
 function.rst (bench, coverage and mutants).
 
