@@ -21,6 +21,10 @@ sdc = ["constraints/scm_scan_shift.sdc"]
 # Feed points of the bumps (build/scm/bumps.csv, 40 um pitch, VDD_TX only over the partition),
 # three on each M9 strap under a pad, as flow/bumps.tcl writes them from the top's grid.
 [power]
+# Each SRAM is taken at 2.5 mW, the requirement's estimate, since the macros have no power view.
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_256x32 = 2.5
+macro_mw.fakeram7_128x64 = 2.5
 sources.VDD = [
   ["M9", 14.080, 85.200],
   ["M9", 14.080, 90.000],

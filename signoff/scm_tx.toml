@@ -45,3 +45,8 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis makes every flop a scan flop on scan_enable, and the chains from scan_in to scan_out are stitched after placement"
+
+[power]
+# Each SRAM is taken at 2.5 mW, the requirement's estimate, since the macros have no power view.
+macro_mw.fakeram7_256x32 = 2.5
+macro_mw.fakeram7_128x64 = 2.5
