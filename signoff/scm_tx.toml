@@ -50,3 +50,8 @@ reason = "synthesis makes every flop a scan flop on scan_enable, and the chains 
 # Each SRAM is taken at 2.5 mW, the requirement's estimate, since the macros have no power view.
 macro_mw.fakeram7_256x32 = 2.5
 macro_mw.fakeram7_128x64 = 2.5
+
+[[allow]]
+what = "unread_input"
+names = ["step[8]"]
+reason = "the step port is nine bits wide for the 512 steps of COLUMNS = 1; at COLUMNS = 2 a tap has 256 steps and the top bit is always zero"
