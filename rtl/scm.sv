@@ -294,6 +294,7 @@ module scm (
     .rst              (rst),
     .hold             (hold),
     .enable           (clamp_enable),
+    .scan_enable_out  (scan_mode),
     .p_valid          (p_valid),
     .p_index          (p_index),
     .p_word           (p_word),

@@ -4,6 +4,7 @@ module scm_tx_clamps (
   input  logic        rst,
   input  logic        hold,
   input  logic        enable,
+  input  logic        scan_enable_out,     // opens the scan output clamps, in test mode only
   // transmit partition outputs
   input  logic        p_valid,
   input  logic [4:0]  p_index,
@@ -56,10 +57,12 @@ module scm_tx_clamps (
     .clamped_out (busy_clamped)
   );
 
+  // The scan outputs end on registers without reset, so they open only in test mode and
+  // stay low, never unknown, after the transmit side powers up.
   scm_clamp #(
     .WIDTH (3)
   ) u_clamp_scan_out (
-    .enable      (enable),
+    .enable      (scan_enable_out),
     .domain_in   (scan_out),
     .clamped_out (scan_out_clamped)
   );
@@ -77,8 +80,10 @@ module scm_tx_clamps (
     end
   end
 
+  // A product word is taken only with its valid, because the array's output register has no
+  // reset and holds unknown data after a power-up until its first word.
   always_ff @(posedge clk) begin
-    if (!hold) begin
+    if (!hold && valid_clamped) begin
       product_index <= index_clamped;
       product_word <= word_clamped;
     end

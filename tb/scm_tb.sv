@@ -796,7 +796,7 @@ module scm_tb;
         fail("coefficient word changed while coef_ready was low");
       end
     end
-    if (coef_valid === 1'b1 && coef_ready === 1'b1) begin
+    if (coef_valid === 1'b1 && coef_ready === 1'b1 && after_reset) begin
       take_coefficient();
     end else if (!backpressure_mode && !quiet && expected_taps.size() > 0) begin
       longint due = offsets_known ? expected_taps[0].r_cycle + word_offset[coef_word] :

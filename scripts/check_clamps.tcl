@@ -1,0 +1,209 @@
+if {[info exists ::env(CHECK_DB)]} {
+  set database $::env(CHECK_DB)
+} elseif {[file exists build/scm/final.odb]} {
+  set database build/scm/final.odb
+} else {
+  set database build/scm/5_scan.odb
+}
+
+# RULES
+set partition_name u_tx
+set clamp_pattern {AND2x*}
+set enable_flops {u_power.*}
+set enable_ports {scan_mode}
+set depth_limit 16
+
+set failures 0
+set failed_pins {}
+proc failure {pin text} {
+  set pin [plain $pin]
+  puts "FAIL $pin: $text"
+  incr ::failures
+  lappend ::failed_pins $pin
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+if {![file exists $database]} {
+  puts "check_clamps: FAIL, $database does not exist"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set partition [$block findInst $partition_name]
+if {$partition eq "NULL"} {
+  puts "check_clamps: FAIL, $database has no instance $partition_name"
+  exit 1
+}
+set region [$partition getBBox]
+
+proc outside {inst} {
+  set box [$inst getBBox]
+  set region $::region
+  set overlap [expr {[$box xMin] < [$region xMax] && [$box xMax] > [$region xMin]
+                     && [$box yMin] < [$region yMax] && [$box yMax] > [$region yMin]}]
+  return [expr {[$inst isPlaced] && !$overlap}]
+}
+
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]
+}
+
+# ENABLE CONE
+# Walks back from a net through combinational cells to flops and ports. Returns the sources
+# and the faults found on the way. The clamps share their enable tree, so nets are cached.
+array set cone_cache {}
+
+proc enable_cone {net depth} {
+  set key [$net getName]
+  if {[info exists ::cone_cache($key)]} {
+    return $::cone_cache($key)
+  }
+  set sources {}
+  set faults {}
+  set drivers {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [list cell $iterm]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    lappend faults "net [plain $key] has [llength $drivers] drivers"
+  }
+  foreach driver $drivers {
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      lappend sources "port $object"
+      continue
+    }
+    set inst [$object getInst]
+    set name [plain [$inst getName]]
+    if {$inst eq $::partition} {
+      lappend faults "driven from $::partition_name pin [[$object getMTerm] getName]"
+    } elseif {![outside $inst]} {
+      lappend faults "$name ([[$inst getMaster] getName]) lies inside the partition region or is not placed"
+    } elseif {[sequential $inst]} {
+      lappend sources "flop $name"
+    } elseif {[string match TIE* [[$inst getMaster] getName]]} {
+      lappend faults "tied by $name"
+    } elseif {$depth >= $::depth_limit} {
+      lappend faults "more than $::depth_limit cells deep at $name"
+    } else {
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        if {[$input getNet] eq "NULL"} {
+          lappend faults "$name pin [[$input getMTerm] getName] is unconnected"
+          continue
+        }
+        lassign [enable_cone [$input getNet] [expr {$depth + 1}]] more_sources more_faults
+        lappend sources {*}$more_sources
+        lappend faults {*}$more_faults
+      }
+    }
+  }
+  set result [list [lsort -unique $sources] [lsort -unique $faults]]
+  set ::cone_cache($key) $result
+  return $result
+}
+
+proc enable_faults {net} {
+  lassign [enable_cone $net 0] sources faults
+  set owner 0
+  foreach source $sources {
+    lassign $source kind name
+    if {$kind eq "flop" && [string match $::enable_flops $name]} {
+      set owner 1
+    } elseif {!($kind eq "port" && $name in $::enable_ports)} {
+      lappend faults "enable reaches $kind $name"
+    }
+  }
+  if {!$owner} {
+    lappend faults "enable reaches no flop of $::enable_flops"
+  }
+  return [list $sources $faults]
+}
+
+# PARTITION OUTPUTS
+set outputs 0
+set clamp_users [dict create]
+set enable_sources {}
+foreach iterm [$partition getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+  incr outputs
+  set pin [$mterm getName]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    failure $pin "unconnected"
+    continue
+  }
+
+  set loads {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      lappend loads $other
+    }
+  }
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  if {[llength $loads] != 1 || $ports ne ""} {
+    set names [lmap load $loads {plain "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+    failure $pin "net [plain [$net getName]] reaches [join [concat $names $ports] {, }], not one clamp alone"
+    continue
+  }
+
+  set load [lindex $loads 0]
+  set clamp [$load getInst]
+  set clamp_name [plain [$clamp getName]]
+  set master [[$clamp getMaster] getName]
+  if {![string match $clamp_pattern $master]} {
+    failure $pin "reaches $clamp_name ($master), not an AND2 clamp"
+    continue
+  }
+  if {![outside $clamp]} {
+    failure $pin "clamp $clamp_name lies inside the partition region or is not placed"
+  }
+  dict lappend clamp_users $clamp_name $pin
+
+  # Clamp enable
+  set enable ""
+  foreach input [$clamp getITerms] {
+    if {[$input isInputSignal] && $input ne $load} {
+      set enable $input
+    }
+  }
+  if {$enable eq "" || [$enable getNet] eq "NULL"} {
+    failure $pin "clamp $clamp_name has no enable"
+    continue
+  }
+  lassign [enable_faults [$enable getNet]] sources faults
+  foreach fault $faults {
+    failure $pin "clamp $clamp_name, $fault"
+  }
+  lappend enable_sources {*}$sources
+}
+
+dict for {clamp pins} $clamp_users {
+  if {[llength $pins] > 1} {
+    failure $clamp "clamps several partition outputs: $pins"
+  }
+}
+if {$outputs == 0} {
+  failure $partition_name "has no output pins"
+}
+
+set enable_sources [lsort -unique $enable_sources]
+if {$failures == 0} {
+  puts "check_clamps: PASS, $outputs outputs of $partition_name, each through its own AND2 clamp outside\
+        the partition, enabled from [join $enable_sources {, }] ($database)"
+} else {
+  puts "check_clamps: FAIL, [llength [lsort -unique $failed_pins]] of the $outputs outputs of $partition_name\
+        ($database)"
+}
+exit [expr {$failures ? 1 : 0}]
