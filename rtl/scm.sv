@@ -462,8 +462,18 @@ module scm (
     end
   end
 
+  // Checks start once a reset has reached the registers, because a simulation from a
+  // random state runs a few cycles before it does.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst && !hold) begin
+    if (checking && !rst && !hold) begin
       assert (rx_out_valid == rx_tag_valid && (!rx_tag_valid || rx_out_index == rx_tag_index))
         else $error("receive array word out of step with its tag");
       if (product_open) begin

@@ -76,8 +76,18 @@ module scm_corner_turn (
       .rdata (half_rdata[half])
     );
 
+    // Checks start once a reset has reached the registers, because a simulation from a
+    // random state runs a few cycles before it does.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        checking <= 1'b1;
+      end
+    end
+
     always @(posedge clk) begin
-      if (!rst) begin
+      if (checking && !rst) begin
         assert (!(read_here && write_here))
           else $error("corner-turn half %0d read and written in one cycle", half);
       end

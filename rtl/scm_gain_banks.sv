@@ -78,8 +78,18 @@ module scm_gain_banks (
       .rdata (bank_rdata[bank])
     );
 
+    // Checks start once a reset has reached the registers, because a simulation from a
+    // random state runs a few cycles before it does.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        checking <= 1'b1;
+      end
+    end
+
     always @(posedge clk) begin
-      if (!rst) begin
+      if (checking && !rst) begin
         assert (!(read_here && write_here))
           else $error("gain bank %0d read and written in one cycle", bank);
       end

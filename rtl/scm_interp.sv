@@ -226,8 +226,18 @@ module scm_interp (
     end
   end
 
+  // Checks start once a reset has reached the registers, because a simulation from a
+  // random state runs a few cycles before it does.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checking && !rst) begin
       assert (!(tx_sweep_start && tx_build_busy))
         else $error("transmit build still busy at the sweep boundary");
       assert (!(rx_sweep_start && rx_build_busy))

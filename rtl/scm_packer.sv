@@ -141,8 +141,18 @@ module scm_packer (
     end
   end
 
+  // Checks start once a reset has reached the registers, because a simulation from a
+  // random state runs a few cycles before it does.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checking && !rst) begin
       assert (!(push && count == 3'd4 && !pop))
         else $error("coefficient FIFO overflow");
     end
