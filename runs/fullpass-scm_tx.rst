@@ -43,8 +43,9 @@ Failures
   word in cycle 1, before the core reset had reached the packer. The bench now takes words
   only once the reset has acted (e7bb563). The next gate-level run then stopped on an RTL
   assertion of the receive side in the same first cycles; assertions now wait for a reset
-  (0749781). A rerun of gatesim alone is under way at the time of writing and its result is
-  not recorded here.
+  (0749781). With both fixes, ``--only gatesim`` in the same clone passed all 24 runs (the
+  twelve runs on the synthesized and on the final netlist, from three random starts and from
+  all ones).
 - **structure**: step[8] of the partition is unread at COLUMNS = 2. It is now listed under
   [[allow]] with its reason.
 - **electrical**: build_start, hold and store_write meet logic without a port buffer. The
