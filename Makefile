@@ -1,8 +1,11 @@
 # SETTINGS
 THREADS := 4
-# CPUS pins every OpenROAD run to those cores (taskset list, such as 8-11).
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+
+# CPUS pins every stage to those cores (a taskset list, such as 8-11). It is left out of the
+# stage hashes, so that a run on other cores finds the same checkpoints up to date.
 CPUS ?=
-OPENROAD := $(if $(CPUS),taskset -c $(CPUS) )openroad -threads $(THREADS) -no_init -exit
+PIN := $(if $(CPUS),taskset -c $(CPUS))
 YOSYS := yosys
 SIGNOFF := signoff
 SIGNOFF_RUN := $(SIGNOFF) run -j $(THREADS)
@@ -50,7 +53,7 @@ define stage
 	else \
 	  echo "$(2) $(1): running, log in build/$(1)/$(2).log"; \
 	  rm -f build/$(1)/$(2).hash; \
-	  if ( export DESIGN=$(1) BUILD=build/$(1); $(5) ) > build/$(1)/$(2).log 2>&1; then \
+	  if ( export DESIGN=$(1) BUILD=build/$(1); $(PIN) $(5) ) > build/$(1)/$(2).log 2>&1; then \
 	    echo "$$hash" > build/$(1)/$(2).hash; \
 	  else \
 	    tail -n 30 build/$(1)/$(2).log; \

@@ -1,0 +1,40 @@
+set stage_input $::env(BUILD)/7_grt.odb
+source flow/platform.tcl
+
+set block [ord::get_db_block]
+file mkdir $::env(BUILD)/reports
+
+if {![grt::have_routes]} {
+  error "drt: $stage_input holds no global route"
+}
+
+# DETAILED ROUTE
+# The layer range is the one that platform.tcl sets, M2 to M7 for signals, so the grid alone uses
+# M8 and M9. The database is written at once, so that a failed check below still leaves the
+# route to look at.
+set drc_file $::env(BUILD)/reports/8_route_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+write_db $::env(BUILD)/8_route.odb
+save_picture $::env(BUILD)/reports/8_route.png -display_option {Nets/Power false} -display_option {Nets/Ground false}
+
+# CHECKS
+set report_file $::env(BUILD)/reports/8_route.rpt
+tee -file $report_file -quiet {report_design_area}
+set source [open $drc_file]
+set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $source]]]
+close $source
+set antenna_nets [check_antennas -report_file $::env(BUILD)/reports/8_antennas.rpt]
+set report [open $report_file a]
+puts $report "router violations $violations"
+puts $report "antenna nets $antenna_nets"
+close $report
+
+if {$violations > 0} {
+  error "drt: $violations violations left after detailed route, see $drc_file"
+}
+if {$antenna_nets > 0} {
+  error "drt: $antenna_nets nets break the antenna rules"
+}
+if {![design_is_routed]} {
+  error "drt: some nets are not routed"
+}

@@ -1,0 +1,237 @@
+set stage_input $::env(BUILD)/8_route.odb
+
+# TWO CORNERS
+# As in the clock tree stage: SS for setup, FF for hold, typical macro views in both.
+define_corners SS FF
+rename read_liberty read_liberty_one
+proc read_liberty {path} {
+  if {[regexp {_SS[_.]} [file tail $path]]} {
+    read_liberty_one -corner SS $path
+    read_liberty_one -corner FF [file join [file dirname $path] [regsub {_SS([_.])} [file tail $path] {_FF\1}]]
+  } else {
+    read_liberty_one -corner SS $path
+    read_liberty_one -corner FF $path
+  }
+}
+source flow/platform.tcl
+rename read_liberty {}
+rename read_liberty_one read_liberty
+
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${design}_tx_on.sdc"}]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+file mkdir $::env(BUILD)/reports
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules. Each corner reads the SPEF itself, because a
+# single read annotates the first corner only.
+define_process_corner -ext_model_index 0 X
+proc extract_both_corners {spef_file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef -corner SS $spef_file
+  read_spef -corner FF $spef_file
+}
+
+# Hold is judged with scan_enable free, as it is repaired, so that the shift paths count too.
+proc release_scan {} {
+  foreach name {scan_enable scan_mode} {
+    if {[$::block findBTerm $name] ne "NULL"} {
+      unset_case_analysis [get_ports $name]
+    }
+  }
+}
+
+proc worst {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc violations {} {
+  set found [dict create \
+    setup [expr {[worst SS max] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+  release_scan
+  dict set found hold [expr {min([worst FF min], [worst SS min]) < 0}]
+  read_sdc $::sdc_file
+  return $found
+}
+
+# Clock pins are held to the sign-off limit of 60 ps, which the SDC leaves out. Every input pin
+# on a clock net counts: buffers, gates, registers and macros.
+proc clock_slews {limit} {
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach net [sta::find_all_clk_nets] {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $over $worst $worst_pin]
+}
+
+proc report_stage {path title} {
+  set report [open $path a]
+  puts $report "== $title"
+  foreach {label corner side} {"setup wns SS" SS max "hold wns FF" FF min "hold wns SS" SS min} {
+    puts $report "$label [format %.1f [worst $corner $side]]"
+  }
+  puts $report "setup tns SS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]]"
+  puts $report "slew violations [sta::max_slew_violation_count]"
+  puts $report "capacitance violations [sta::max_capacitance_violation_count]"
+  lassign [clock_slews 60] over worst worst_pin
+  puts $report [format "clock pins over 60 ps %d, worst %.1f ps at %s" $over $worst $worst_pin]
+  close $report
+}
+
+proc report_paths {path} {
+  tee -file $path -quiet {report_design_area}
+  tee -file $path -append -quiet {report_clock_skew -setup -scenes SS}
+  tee -file $path -append -quiet {report_clock_skew -hold -scenes FF}
+  tee -file $path -append -quiet {report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+  tee -file $path -append -quiet {report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+  tee -file $path -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+
+set summary $::env(BUILD)/reports/9_eco.summary
+file delete $summary
+extract_both_corners $::env(BUILD)/8_route.spef
+report_stage $summary "routed"
+report_paths $::env(BUILD)/reports/9_eco_routed.rpt
+
+set found [violations]
+puts "eco: violations on the routed database: $found"
+lassign [clock_slews 60] clock_over
+if {$clock_over > 0} {
+  puts "eco: $clock_over clock pins over 60 ps, which only the clock tree stage can mend"
+}
+set eco_needed 0
+dict for {kind count} $found {
+  if {$count > 0} {
+    set eco_needed 1
+  }
+}
+
+# NOTHING TO FIX
+# The routed database is passed on as it is, byte for byte.
+if {!$eco_needed} {
+  puts "eco: nothing to fix"
+  report_paths $::env(BUILD)/reports/9_eco.rpt
+  file copy -force $stage_input $::env(BUILD)/9_eco.odb
+  file copy -force $::env(BUILD)/8_route.spef $::env(BUILD)/9_eco.spef
+  exit
+}
+
+# STATE BEFORE
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+# Setup first with the mode's case analysis, then hold with scan_enable free, as in the earlier
+# stages. Small margins keep the patch small.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 2
+release_scan
+repair_timing -hold -hold_margin 5
+read_sdc $sdc_file
+
+# LEGALIZE THE NEW AND RESIZED CELLS
+# Cells that the repair left alone are locked, so that only the patch moves.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed_cells $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name]} {
+    $inst setPlacementStatus [lindex [dict get $placed_before $name] 2]
+  }
+}
+puts "eco: [llength $changed_cells] cells new or resized"
+
+# REROUTE
+# The touched nets are marked for the incremental global route by their changed pins.
+set touched {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+puts "eco: [dict size $touched] nets touched by the patch"
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/9_congestion.rpt
+
+# Routing only the touched nets left other nets broken (checkConnectivity, then a crash in the
+# router), and the router can also stop on a pin with no access point (DRT-1231) on nets that the
+# patch did not touch. Every signal wire is therefore removed and the whole design is routed
+# again on its guides, the untouched nets on their old ones.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set drc_file $::env(BUILD)/reports/9_eco_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+set source [open $drc_file]
+set drc_count [llength [regexp -all -inline -line {^\s*violation type:} [read $source]]]
+close $source
+if {$drc_count > 0} {
+  error "eco: $drc_count violations left after detailed route, see $drc_file"
+}
+
+# RESULT
+extract_both_corners $::env(BUILD)/9_eco.spef
+report_stage $summary "after the patch"
+puts "eco: violations after the patch: [violations]"
+
+report_paths $::env(BUILD)/reports/9_eco.rpt
+
+write_db $::env(BUILD)/9_eco.odb
