@@ -8,8 +8,11 @@ keeps coefficients flowing (H = R G) while that rail is off. The block is implem
 at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
 
 **Status: not signed off.** Both levels are placed at full size and meet setup at SS after
-placement; the bench, coverage and mutants pass. Clock trees, routing, extraction, GDS and a
-full `signoff run` are not done yet, so most sign-off checks have not run.
+placement; the bench, coverage, mutants and gate-level runs pass. The partition scm_tx has
+been taken to GDS once and judged by a whole `signoff run`: 23 checks pass and five fail
+(gate-level runs since fixed; a port-buffer miss, an unread bit now listed, power-grid DRC
+and the missing run record remain). The top has not been routed at the current RTL, so its
+full run has not been made. See runs/fullpass-scm_tx.rst.
 
 ![placed top, run P4](runs/scm_place.png)
 
@@ -20,20 +23,21 @@ and the notch at the top right left empty for the convolution engine's delay lin
 ## Targets
 
 Figures come from the run named beside each (runs/README.rst); a dash means not measured
-yet. The figures are from commit 8cdc654.
+yet. P4 and the function groups are from commit 8cdc654; F1 is the first full pass of scm_tx
+at the same RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) | placed setup slack at SS, ideal clocks: scm_tx +33.9 ps, scm +24.5 ps | P4 |
-| hold | 8 ps uncertainty, SS and FF | not measured after a clock tree at this RTL | - |
+| core clock | 941 ps (1.0625 GHz) | scm_tx routed and extracted: +13.6 ps setup at SS; scm placed, ideal clocks: +24.5 ps | F1, P4 |
+| hold | 8 ps uncertainty, SS and FF | scm_tx routed: +9.8 ps at FF; scm not measured | F1 |
 | ring clock | 5 ns | constrained; no slack figure yet | early |
 | tap period x columns | at most 512 cycles | 256 x 2 = 512 | bench workload |
 | tap latency above two tap periods | at most 24 cycles | 18 | bench workload |
 | SLVT share | at most 32% of cells | 4.2% of the top's cells at synthesis | P4 |
 | utilization over the L | 54% | 52.5% (partition rectangle 55.8%) | P4 |
-| static IR drop, both levels added | at most 3% | not measured by sign-off yet | - |
+| static IR drop, both levels added | at most 3% (2.0% scm, 0.4% scm_tx at the workload) | scm_tx 0.33%; scm not measured | F1 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0%, 98.9%; 28 of 30 and 15 of 20 | function |
-| sign-off | SIGNOFF PASS at both levels | not run in full | - |
+| sign-off | SIGNOFF PASS at both levels | scm_tx SIGNOFF FAIL (23 pass, 5 fail); scm not run | F1 |
 
 ## Layout of the repository
 
