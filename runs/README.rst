@@ -109,6 +109,16 @@ the partition rectangle or over the L.
      - -
      - -
      - 14,895 um2
+   * - F1
+     - 8cdc654
+     - scm_tx
+     - GDS and signoff run
+     - +13.6
+     - 0
+     - +9.8 (FF)
+     - -
+     - 545 beyond stock
+     - 2,713 um2, 61.9% of the rectangle
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
@@ -116,6 +126,6 @@ same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing scr
 (scripts/ci.sh) repeated it from a clean clone of cac4213 through make with the same
 figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
-function.rst (bench, coverage and mutants).
+function.rst (bench, coverage and mutants), fullpass-scm_tx.rst (F1).
 
 Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4.
