@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who saw only the
-requirements and the plan and worked concrete cases through it. Every finding below is folded
-into the specification (doc/plan.rst, doc/interface.rst). The last column names the test or
+Two reviews of the plan, made from the requirements and the plan alone, worked concrete cases
+through it before design work. Every finding below is folded into the specification (doc/plan.rst, doc/interface.rst). The last column names the test or
 run that covers it; a bench run is named by its plusarg (+test=NAME).
 
 First review
@@ -29,7 +28,7 @@ First review
        reset. Bypass ends and the clamps open only at the sweep boundary that swaps to the
        first valid copy. The same path follows rst_n.
      - bench tx_off (tx_enable set in mid-sweep after a power-up); VDD_TX-cut netlist
-       simulation (later issue)
+       simulation (scripts/vddtx_cut.sh)
    * - R2
      - The last P word of tap n-1 reaches the corner-turn input at B+5 or later. Switching the
        input to bypass at B drops it, and 16 of the 64 coefficients of tap n-1 come out wrong
