@@ -2,8 +2,9 @@ Design review
 =============
 
 Two reviews of the plan, made from the requirements and the plan alone, worked concrete cases
-through it before design work. Every finding below is folded into the specification (doc/plan.rst, doc/interface.rst). The last column names the test or
-run that covers it; a bench run is named by its plusarg (+test=NAME).
+through it before design work. Every finding below is folded into the specification
+(doc/plan.rst, doc/interface.rst). The last column names the test or run that covers it; a
+bench run is named by its plusarg (+test=NAME).
 
 First review
 ------------
