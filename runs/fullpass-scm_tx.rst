@@ -52,8 +52,10 @@ Failures
   placement stage must buffer every input port; not fixed yet.
 - **drc**: 439 markers of M6.W.2 (M6 wider than 640 nm) and 106 of V7.M7.EN.1, all on the
   power grid's stacked vias from the M5 straps to the 2.0 um M8 straps, whose M6 and M7
-  landing pads take the width of the M8 strap. The grid needs the stack limited to the
-  640 nm width (or an M6/M7 strap pair, as the kit's usual grid has); not fixed yet.
+  landing pads take the width of the M8 strap. Read in the grid database: the stack under a
+  VSS strap at x = 60.9 um is 25 cuts tall (VIA56_25_1_78_78), so its M6 pad is 54 nm by
+  1.93 um against the 0.64 um limit. The stack needs its rows limited (add_pdn_connect
+  -max_rows) or M6 and M7 straps of their own; not fixed yet.
 - **record**: runs/signoff.csv has no row yet; it needs a passing run with --record.
 
 Not run
