@@ -27,7 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(BUILD)/reports
 
 # SRAM CLOCK PINS
-# The tree builder puts macros on a tree of their own, which clocked them well ahead of the
+# The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the
 # registers. Their clock pins are taken off the clock net here and joined to the register tree
 # after it is built.
 set root_net [[$block findBTerm clk] getNet]
@@ -42,6 +42,21 @@ foreach inst [$block getInsts] {
   lappend held_pins $pin
 }
 
+# GATES OF MACROS
+# An ICG that clocks a hardened block drives the block's clock pin and the wire to it alone, and
+# the ICGx1 from synthesis breaks the slew limit there. It is raised to ICGx4 of its own flavour.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICGx1_* [$master getName]]} continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx4_} [$master getName]]]
+      puts "cts: [$inst getName] raised to [[$inst getMaster] getName] for [[$iterm getInst] getName]"
+      break
+    }
+  }
+}
+
 # TREE
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
@@ -50,6 +65,10 @@ repair_clock_inverters
 # dummy inverter (CTS-0118).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L
+
+proc distance {a_x a_y b_x b_y} {
+  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+}
 
 # MACRO CLOCK TAPS
 # Each SRAM clock pin loads 25 fF, too much to share a leaf with registers, so every SRAM gets a
@@ -91,7 +110,7 @@ foreach pin $held_pins {
   set best ""
   foreach buffer $leaf_buffers {
     lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [distance $x $y $pin_x $pin_y]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $buffer]
     }
@@ -114,9 +133,6 @@ foreach pin $held_pins {
 # first buffer far away then drives a long wire on its own weak output. Both cost clock slew once
 # routed on the lower layers. Each leaf buffer is moved to the middle of its sinks and each such
 # first buffer beside its ICG, and legalization then finds the nearest free sites.
-proc distance {a_x a_y b_x b_y} {
-  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
-}
 set leaf_reach [expr {10 * $dbu}]
 set moved 0
 foreach inst [$block getInsts] {
@@ -161,8 +177,11 @@ puts "cts: $moved branch-end buffers moved"
 
 # LONG CLOCK WIRES
 # The tree's own estimate takes clock wires on M5, but the leaves and short branches are routed
-# on M2 to M4, where a wire of more than about 30 um breaks the 60 ps limit. Such wires get a
-# buffer. Every other buffer is barred meanwhile, so that the tree stays in LVT BUFx12 alone.
+# on M2 to M4, where a long wire breaks the 60 ps limit. Such wires get a buffer. Every other
+# buffer is barred meanwhile, so that the tree stays in LVT BUFx12 alone. The limit was found by
+# trial: 30 um keeps the partition's leaves in bounds, while at the top it put 171 buffers on the
+# trunks and spread the port registers 109 ps from the mean, so the top takes 60 um.
+set clock_wire_limit [expr {$design eq "scm_tx" ? 30 : 60}]
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
   set name [get_name $cell]
@@ -171,7 +190,7 @@ foreach cell [get_lib_cells */BUF*] {
   }
 }
 set_dont_use $other_buffers
-repair_clock_nets -max_wire_length 30
+repair_clock_nets -max_wire_length $clock_wire_limit
 unset_dont_use $other_buffers
 
 # LEGALIZE
@@ -183,7 +202,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-
 
 # Clock pins are held to the sign-off limit of 60 ps, which the SDC leaves out. Every input pin
 # on a clock net counts: buffers, gates, registers and macros.

@@ -24,7 +24,6 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 file mkdir $::env(BUILD)/reports
 
-
 # Clock pins are held to the sign-off limit of 60 ps, which the SDC leaves out. Every input pin
 # on a clock net counts: buffers, gates, registers and macros.
 proc clock_slews {limit} {
