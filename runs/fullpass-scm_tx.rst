@@ -69,3 +69,15 @@ top with a routed partition of the older RTL: both passed every check during the
 (3,904 bypass words matched the model, no always-on flop unknown) and failed after power-up
 on the clamp register, which e7bb563 fixes; scan_out[6:3] stays unknown after reset until
 the chains' last flops are written, which is open.
+
+Second run
+----------
+
+The partition was rebuilt through make at the current RTL with the committed back-end scripts
+(e7a8ee3) and judged again by a whole ``signoff run`` (build/signoff/scm_tx_full). Verdict:
+SIGNOFF OPEN, with drc, electrical (port buffers on build_start, p_valid and store_write) and
+record failing, all three on signoff/pending. Figures: setup +21.5 ps, hold +12.1 ps, clock
+pin slew 21.2 ps at TT, port skew 37 ps (bar 47 ps), static IR drop 0.379% (limit 0.4%),
+power 25.1 mW on the workload, 545 DRC markers beyond a stock block's, 61.8% utilization.
+The top was also routed once (setup +8.7 ps, hold +2.1 ps after extraction), but from an older
+top netlist and partition abstract, so that run is not counted.

@@ -9,9 +9,9 @@ at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped
 
 **Status: not signed off.** Both levels are placed at full size and meet setup at SS after
 placement; the bench, coverage, mutants and gate-level runs pass. The partition scm_tx has
-been taken to GDS once and judged by a whole `signoff run`: 23 checks pass and five fail
-(gate-level runs since fixed; a port-buffer miss, an unread bit now listed, power-grid DRC
-and the missing run record remain). The top has not been routed at the current RTL, so its
+been taken to GDS through make and judged by a whole `signoff run`: SIGNOFF OPEN, with the
+power-grid DRC, three unbuffered input ports and the missing run record on the pending
+list. The top has not been routed at the current RTL, so its
 full run has not been made. See runs/fullpass-scm_tx.rst.
 
 ![placed top, run P4](runs/scm_place.png)
@@ -35,9 +35,9 @@ at the same RTL.
 | tap latency above two tap periods | at most 24 cycles | 18 | bench workload |
 | SLVT share | at most 32% of cells | 4.2% of the top's cells at synthesis | P4 |
 | utilization over the L | 54% | 52.5% (partition rectangle 55.8%) | P4 |
-| static IR drop, both levels added | at most 3% (2.0% scm, 0.4% scm_tx at the workload) | scm_tx 0.33%; scm not measured | F1 |
+| static IR drop, both levels added | at most 3% (2.0% scm, 0.4% scm_tx at the workload) | scm_tx 0.379%; scm not measured | F2 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0%, 98.9%; 28 of 30 and 15 of 20 | function |
-| sign-off | SIGNOFF PASS at both levels | scm_tx SIGNOFF FAIL (23 pass, 5 fail); scm not run | F1 |
+| sign-off | SIGNOFF PASS at both levels | scm_tx SIGNOFF OPEN (drc, port buffers, record pending); scm not run at the current RTL | F2 |
 
 ## Layout of the repository
 
