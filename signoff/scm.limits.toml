@@ -85,3 +85,8 @@ max = 512
 figure = "tap_latency_over_two_periods"
 value = "bench_max_tap_latency_cycles - 1024 / bench_columns"
 max = 24
+
+# Outline fixed at RTL freeze: a 165 um square bounding box around the L.
+[[goal]]
+figure = "die_area_um2"
+max = 27225

@@ -6,11 +6,6 @@ synth = "build/scm/1_synth.v"
 odb = "build/scm/final.odb"
 gds = "build/scm/final.gds"
 
-# The outline fixed at RTL freeze (doc/plan.rst, "Floorplan"): a 165 um square bounding box.
-[[goal]]
-figure = "die_area_um2"
-max = 27225.0
-
 [[mode]]
 name = "tx_on"
 sdc = ["constraints/scm_tx_on.sdc"]
