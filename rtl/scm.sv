@@ -258,6 +258,12 @@ module scm (
   logic [63:0] p_word;
   logic        p_build_busy;
   logic [2:0]  tx_scan_out;
+  logic        tx_step_valid;
+
+  // Only transmit taps are issued to the partition. A bypass tap can read a working copy that
+  // was never built after the transmit reset, and its last words would leave the array just
+  // after the clamps open at the boundary that ends bypass.
+  assign tx_step_valid = tx_valid && transmit_tap && !hold;
 
   scm_tx u_tx (
     .clk          (tx_clk),
@@ -265,7 +271,7 @@ module scm (
     .scan_enable  (scan_enable),
     .scan_in      (scan_in[2:0]),
     .hold         (hold),
-    .step_valid   (tx_valid && !hold),
+    .step_valid   (tx_step_valid),
     .step         (tx_step),
     .copy_select  (tx_copy_select),
     .operand      (tx_operand),
@@ -450,7 +456,8 @@ module scm (
 
   // ARRAY OUTPUT CHECKS
   // Both arrays must give out their words exactly where the tag lines expect them. The
-  // transmit side is checked only for words that passed open clamps in functional mode.
+  // transmit array gives words for transmit tags only, and is checked only where they passed
+  // open clamps in functional mode.
   logic product_open;
 
   always @(posedge clk) begin
@@ -477,7 +484,8 @@ module scm (
       assert (rx_out_valid == rx_tag_valid && (!rx_tag_valid || rx_out_index == rx_tag_index))
         else $error("receive array word out of step with its tag");
       if (product_open) begin
-        assert (product_valid == tag_valid && (!tag_valid || product_index == tag_index))
+        assert (product_valid == (tag_valid && tag_transmit)
+                && (!product_valid || product_index == tag_index))
           else $error("transmit array word out of step with its tag");
       end
     end
