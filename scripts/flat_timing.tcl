@@ -1,67 +1,163 @@
-# Flat timing of both levels: the top's and the partition's final netlists linked together, each
-# with its own extracted parasitics, timed in one mode at one corner. Run once a mode and corner:
-#   MODE=tx_on CORNER=SS sta -no_init -exit scripts/flat_timing.tcl
-# TOP_OUT and BLOCK_OUT name the sign-off output folders that hold layout/final.v and
-# parasitics/CORNER.spef; NETLIST_ONLY=1 times the synthesized netlists without parasitics.
+# SETTINGS
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
 
+set stage [setting STAGE flat]
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set top_out [expr {[info exists ::env(TOP_OUT)] ? $::env(TOP_OUT) : "build/signoff/scm"}]
-set block_out [expr {[info exists ::env(BLOCK_OUT)] ? $::env(BLOCK_OUT) : "build/signoff/scm_tx"}]
-set netlist_only [expr {[info exists ::env(NETLIST_ONLY)] && $::env(NETLIST_ONLY)}]
-set sdc_files [dict create tx_on constraints/scm_tx_on.sdc tx_off constraints/scm_tx_off.sdc \
-                 scan_shift constraints/scm_scan_shift.sdc]
+set top_out [setting TOP_OUT build/signoff/scm]
+set block_out [setting BLOCK_OUT build/signoff/scm_tx]
+set block_views [setting BLOCK_VIEWS build/scm_tx]
+set sdc_dir [setting SDC_DIR constraints]
+set reference_file $::env(REFERENCE_FILE)
+set sdc_files [dict create tx_on scm_tx_on.sdc tx_off scm_tx_off.sdc scan_shift scm_scan_shift.sdc]
 
-# LIBRARIES
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+proc fail {message} {
+  puts "FLAT FAIL: $message"
+  exit 1
+}
+
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+proc need_file {path} {
+  if {![file exists $path]} {
+    fail "$path does not exist"
   }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
-  read_liberty $lib_dir/$macro.lib
+  return $path
 }
 
-# NETLISTS
-if {$netlist_only} {
-  read_verilog build/scm_tx/1_synth.v
-  read_verilog build/scm/1_synth.v
-} else {
-  foreach path [list $block_out/layout/final.v $top_out/layout/final.v] {
-    if {![file exists $path]} {
-      puts "FLAT FAIL: $path does not exist"
-      exit 1
+# The helper's latency of one register clock pin, midway between early and late.
+proc pin_arrival {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found $clock]} {
+    fail "[get_full_name $pin] is not reached upright by $clock"
+  }
+  lindex [dict values [dict get $found $clock]] 0
+}
+
+proc mean {values} {
+  if {![llength $values]} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# The helper is sourced by the SDC, once or more. After every source its at_mean_arrival is
+# handed to reference_handler of this stage, and the helper's own version stays callable.
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[info procs ::at_mean_arrival] ne "" && [info body ::at_mean_arrival] ne {reference_handler $clock}} {
+    catch {rename ::helper_at_mean_arrival {}}
+    rename ::at_mean_arrival ::helper_at_mean_arrival
+    proc ::at_mean_arrival {clock} {reference_handler $clock}
+  }
+  return $result
+}
+
+if {$stage eq "reference"} {
+
+  # REFERENCE OF THE TOP
+  # The top alone, with the partition as its Liberty view, is read and constrained in the order
+  # of the sign-off run, so that the helper picks the same reference register.
+  proc reference_handler {clock} {
+    set words [helper_at_mean_arrival $clock]
+    set name [lindex $words 1]
+    if {[llength $words] != 4} {
+      puts $::reference_out "$name - - -"
+      return $words
     }
-    read_verilog $path
+    lassign [::clock_arrival::measure $name] name pins means
+    set pin [lindex $words 3]
+    puts $::reference_out [format "%s %s %s %s" $name [get_full_name $pin] \
+      [lindex [dict values $means] 0] [pin_arrival $pin $name]]
+    return $words
+  }
+  set reference_out [open $reference_file.part w]
+
+} elseif {$stage eq "flat"} {
+
+  # REFERENCE FROM THE TOP
+  # Port budgets count from the register that the top's own sign-off run takes as its
+  # reference, so that a budget means the same in the top's views and in flat timing. The mean
+  # over both levels would pull the reference toward the partition's registers.
+  set references {}
+  set channel [open [need_file $reference_file]]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  foreach line $lines {
+    if {[llength $line] != 4} {
+      fail "$reference_file: line '$line' is not understood"
+    }
+    dict set references [lindex $line 0] [lrange $line 1 end]
+  }
+  proc reference_handler {clock} {
+    set name [get_name [sta::get_clock_error clock $clock]]
+    if {![dict exists $::references $name]} {
+      fail "the top's reference run gave no reference for $name"
+    }
+    set pin_name [lindex [dict get $::references $name] 0]
+    if {$pin_name eq "-"} {
+      return [list -clock $name]
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      fail "reference pin $pin_name of $name is not in the flat netlist"
+    }
+    return [list -clock $name -reference_pin $pin]
+  }
+
+} else {
+  fail "STAGE is $stage, not reference or flat"
+}
+
+proc read_parasitics {} {
+  set spef [need_file $::top_out/parasitics/$::corner.spef]
+  read_spef $spef
+  if {$::stage eq "flat"} {
+    read_spef -path [get_full_name $::partition] [need_file $::block_out/parasitics/$::corner.spef]
   }
 }
-link_design scm
 
-# PARASITICS
-proc read_parasitics {} {
+if {[catch {
+
+  # LIBRARIES
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+    read_liberty $lib_dir/$macro.lib
+  }
+
+  # NETLISTS
+  # The sign-off run times the top with the partition's tx_on view in every mode.
+  if {$stage eq "reference"} {
+    read_liberty [need_file $block_views/scm_tx_tx_on_$corner.lib]
+  } else {
+    read_verilog [need_file $block_out/layout/final.v]
+  }
+  read_verilog [need_file $top_out/layout/final.v]
+  link_design scm
   set partition [lindex [get_cells -hierarchical -filter "ref_name == scm_tx"] 0]
   if {$partition eq ""} {
-    puts "FLAT FAIL: no scm_tx instance in the top"
-    exit 1
+    fail "no scm_tx instance in the top"
   }
-  foreach {path spef} [list "" $::top_out/parasitics/$::corner.spef [get_full_name $partition] $::block_out/parasitics/$::corner.spef] {
-    if {![file exists $spef]} {
-      puts "FLAT FAIL: $spef does not exist"
-      exit 1
-    }
-    if {$path eq ""} {
-      read_spef $spef
-    } else {
-      read_spef -path $path $spef
-    }
-  }
-}
 
-if {!$netlist_only} {
-  read_parasitics
+  # The helper times the top while the SDC is read, so there the parasitics are needed first.
+  if {$stage eq "reference"} {
+    read_parasitics
+  }
+
+} message]} {
+  fail "tool error while reading the design: $message"
 }
 
 # CLOCK PIN SLEW LIMITS
@@ -73,8 +169,7 @@ proc set_max_transition {args} {
   if {"-clock_path" in $args} {
     set positional [lsearch -all -inline -not -glob $args -*]
     if {[llength $positional] != 2} {
-      puts "FLAT FAIL: set_max_transition $args is not understood"
-      exit 1
+      fail "set_max_transition $args is not understood"
     }
     lassign $positional value objects
     set edges [expr {"-rise" in $args ? "rise" : ("-fall" in $args ? "fall" : "rise fall")}]
@@ -87,23 +182,100 @@ proc set_max_transition {args} {
 }
 
 # CONSTRAINTS
-set ::clock_tree_built [expr {!$netlist_only}]
-set_propagated_clock [all_clocks]
-read_sdc [dict get $sdc_files $mode]
-
 # A set_load in the SDC is timed wrongly on nets whose parasitics were read before it, so the
-# parasitics are read again.
-if {!$netlist_only} {
+# parasitics are read after the SDC. The flat run reads them only once, because a second
+# read_spef -path before any timing update adds the partition's capacitances twice (its own
+# paths then lost up to 170 ps at SS).
+if {[catch {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_sdc [need_file $sdc_dir/[dict get $sdc_files $mode]]
   set_propagated_clock [all_clocks]
   read_parasitics
+} message]} {
+  fail "tool error while reading the constraints: $message"
 }
 
-# SLACK
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
-puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $mode $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+if {$stage eq "reference"} {
+  close $reference_out
+  file rename -force $reference_file.part $reference_file
+  puts "FLAT REFERENCE WRITTEN: $mode at $corner"
+  exit 0
+}
+
+# PORT REFERENCES
+# The reference register's arrival here against the top's own run, and the old reference, the
+# mean over the registers of both levels, for comparison.
+set partition_prefix [get_full_name $partition]/
+dict for {clock reference} $references {
+  lassign $reference pin_name top_mean top_arrival
+  if {$pin_name eq "-"} {
+    puts "REFERENCE $mode $corner $clock none"
+    continue
+  }
+  lassign [::clock_arrival::measure $clock] name pins
+  set own {}
+  set both {}
+  dict for {pin corners} $pins {
+    set time [lindex [dict values $corners] 0]
+    lappend both $time
+    if {![string match $partition_prefix* [get_full_name $pin]]} {
+      lappend own $time
+    }
+  }
+  set flat_arrival [pin_arrival [get_pins $pin_name] $clock]
+  puts [format "REFERENCE %s %s %s pin %s top_mean %s top_pin %s flat_pin %s flat_top_mean %s flat_both_mean %s registers %d %d" \
+    $mode $corner $clock $pin_name [ps $top_mean] [ps $top_arrival] [ps $flat_arrival] \
+    [ps [mean $own]] [ps [mean $both]] [llength $own] [llength $both]]
+}
+
+# SLACK BY PATH GROUP
+# Every endpoint is counted once in each group that captures it. The worst paths of each group
+# go to the report as one line each, and the full reports of violating paths to the log.
+set report [open $::env(FLAT_REPORT) w]
+puts $report "$mode $corner"
+set totals [dict create setup {0 {}} hold {0 {}}]
+foreach {check side} {setup max hold min} {
+  set worst_overall [sta::worst_slack_cmd $side]
+  foreach group [lsort [sta::path_group_names]] {
+    if {$group eq "unconstrained"} continue
+    set label [string map {" " _} $group]
+    set ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 10000000 \
+                -endpoint_path_count 1 -slack_max 0]
+    set violating [llength [lmap end $ends { if {[$end slack] >= 0} continue; set end }]]
+    set worst_ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 5 \
+                      -endpoint_path_count 1]
+    if {![llength $worst_ends]} {
+      puts "GROUP $mode $corner $check $label violating 0 worst none"
+      puts $report "  $check $label: no path"
+      continue
+    }
+    set worst [[lindex $worst_ends 0] slack]
+    puts "GROUP $mode $corner $check $label violating $violating worst [ps $worst]"
+    puts $report "  $check $label: $violating violating endpoints, worst [ps $worst] ps"
+    foreach end $worst_ends {
+      set from [get_full_name [get_property $end startpoint]]
+      set to [get_full_name [get_property $end endpoint]]
+      puts $report [format "    %8s ps  %s -> %s" [ps [$end slack]] $from $to]
+    }
+    if {$violating} {
+      report_checks -path_delay $side -path_group [list $group] -group_path_count 5 -endpoint_path_count 1 \
+        -slack_max 0 -format full_clock_expanded
+    }
+    lassign [dict get $totals $check] count lowest
+    dict set totals $check [list [expr {$count + $violating}] \
+      [expr {$lowest eq "" || $worst < $lowest ? $worst : $lowest}]]
+  }
+  lassign [dict get $totals $check] count lowest
+  if {$lowest eq "" || abs($lowest - $worst_overall) > 1e-14} {
+    fail "the path groups' worst $check slack ([ps $lowest]) is not the design's ([ps $worst_overall])"
+  }
+}
+close $report
+lassign [dict get $totals setup] setup_count setup
+lassign [dict get $totals hold] hold_count hold
+puts [format "SUMMARY %s %s setup %s ps violating %d hold %s ps violating %d" $mode $corner \
+  [ps $setup] $setup_count [ps $hold] $hold_count]
 
 # CLOCK PIN SLEW
 # Every pin of the clock network (buffers, gates, muxes and register clock pins) against each
@@ -143,8 +315,7 @@ if {$clock_slew_limits ne {}} {
     }
   }
   if {$worst eq {}} {
-    puts "FLAT FAIL: no clock network pin under a -clock_path limit in $mode at $corner"
-    exit 1
+    fail "no clock network pin under a -clock_path limit in $mode at $corner"
   }
   lassign $worst margin name slew seconds
   puts [format "CLOCK_SLEW %s %s worst %.1f ps limit %.1f ps at %s pins %d over %d" $mode $corner \
@@ -153,12 +324,10 @@ if {$clock_slew_limits ne {}} {
   puts "CLOCK_SLEW $mode $corner no limit"
 }
 
-if {$setup < 0 || $hold < 0} {
-  puts "FLAT FAIL: negative slack in $mode at $corner"
-  exit 1
+if {$setup_count || $hold_count} {
+  fail "$setup_count setup and $hold_count hold endpoints violate in $mode at $corner"
 }
 if {$slew_over > 0} {
-  puts "FLAT FAIL: $slew_over clock pins over their slew limit in $mode at $corner"
-  exit 1
+  fail "$slew_over clock pins over their slew limit in $mode at $corner"
 }
 puts "FLAT PASS: $mode at $corner"
