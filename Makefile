@@ -86,11 +86,18 @@ abstract-scm_tx: $(ABSTRACT_FROM)-scm_tx
 	$(call stage,scm_tx,abstract,cat flow/abstract.tcl flow/platform.tcl constraints/scm_tx_views.sdc constraints/scm_tx_scan_shift_views.sdc build/scm_tx/$(ABSTRACT_FROM).hash,$(ABSTRACT_VIEW),$(OPENROAD) flow/abstract.tcl)
 
 # TOP
+# The top's stages before the GDS hash the partition's views by content (abstract, timing views
+# and clock latencies), so that a partition rerun that gives the same views does not reach the
+# top. None of these files carries a date. Only the top's GDS stage hashes the partition's
+# whole chain, because it merges the partition's layout.
+TX_VIEWS = build/scm_tx/scm_tx.lef $(foreach mode,tx_on scan_shift,$(foreach corner,SS TT FF,\
+  build/scm_tx/scm_tx_$(mode)_$(corner).lib build/scm_tx/scm_tx_$(mode)_$(corner).latency))
+
 synth-scm:
 	$(call stage,scm,synth,cat flow/synth.tcl $(TOP_RTL); jq -c '$(SYNTH_KEYS)' $(TOP_JSON),1_synth.v,$(YOSYS) -c flow/synth.tcl)
 
 floorplan-scm: synth-scm abstract-scm_tx
-	$(call stage,scm,floorplan,cat flow/floorplan.tcl flow/platform.tcl constraints/scm_tx_on.sdc build/scm/synth.hash build/scm_tx/abstract.hash,$(FLOORPLAN_DB),$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,scm,floorplan,cat flow/floorplan.tcl flow/platform.tcl constraints/scm_tx_on.sdc build/scm/synth.hash $(TX_VIEWS),$(FLOORPLAN_DB),$(OPENROAD) flow/floorplan.tcl)
 
 pdn-scm: floorplan-scm
 	$(call stage,scm,pdn,cat flow/pdn.tcl flow/platform.tcl build/scm/floorplan.hash,$(PDN_DB),$(OPENROAD) flow/pdn.tcl)
@@ -206,7 +213,7 @@ HANDOFF_CORNERS := SS TT FF
 handoff_entry = test -s $(HANDOFF)/$(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }; \
   printf '%s %10s  %-32s %s\n' $$(sha256sum $(HANDOFF)/$(1) | cut -c 1-64) $$(stat -c %s $(HANDOFF)/$(1)) $(1) "$(2)" >> $(HANDOFF)/MANIFEST.txt
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
 	@test "$(ABSTRACT_FROM)" = final || { echo "handoff: the partition's views must come from its routed database"; exit 1; }
@@ -217,7 +224,7 @@ handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
 	  { tail -n 30 build/handoff.log; echo "handoff: failed"; exit 1; }
 	cp build/scm/final.gds $(HANDOFF)/scm.gds
 	cp build/scm/final.spef $(HANDOFF)/scm.spef
-	cp constraints/scm_tx_on.sdc constraints/scm_tx_off.sdc constraints/scm_scan_shift.sdc constraints/scm.upf $(HANDOFF)
+	cp constraints/scm.upf $(HANDOFF)
 	cp build/scm/bumps.csv $(HANDOFF)/bumps.csv
 	cp build/scm_tx/scm_tx.lef $(HANDOFF)/scm_tx/scm_tx.lef
 	cp build/scm_tx/final.gds $(HANDOFF)/scm_tx/scm_tx.gds
@@ -234,9 +241,9 @@ handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
 	done; done
 	@$(call handoff_entry,scm.v,routed netlist of the top without fillers and taps)
 	@$(call handoff_entry,scm.spef,parasitics extracted from the routed top)
-	@$(call handoff_entry,scm_tx_on.sdc,constraints of mode tx_on)
-	@$(call handoff_entry,scm_tx_off.sdc,constraints of mode tx_off (sources scm_tx_on.sdc))
-	@$(call handoff_entry,scm_scan_shift.sdc,constraints of mode scan_shift)
+	@for mode in tx_on tx_off scan_shift; do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_entry,scm_$${mode}_$${corner}.sdc,self-contained constraints of mode $${mode} at corner $${corner}); \
+	done; done
 	@$(call handoff_entry,scm.upf,power intent of the domains PD_AON and PD_TX and the clamps)
 	@$(call handoff_entry,bumps.csv,bump map in um from the die corner)
 	@$(call handoff_entry,scm_tx/scm_tx.lef,abstract of the partition)
@@ -247,3 +254,7 @@ handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
 	@$(call handoff_entry,scm_tx/scm_tx.v,routed netlist of the partition without fillers and taps)
 	@$(call handoff_entry,scm_tx/scm_tx.spef,parasitics extracted from the routed partition)
 	@echo "handoff: $$(grep -c '^[0-9a-f]\{64\} ' $(HANDOFF)/MANIFEST.txt) files in $(HANDOFF)"
+
+# The views are read back and the top's Liberty views compared with the routed database.
+handoff-check: handoff
+	HANDOFF=$(HANDOFF) scripts/check_views.sh

@@ -35,9 +35,9 @@ build/scm/final.spef. The Makefile copies the rest from the stages that made the
    * - scm.spef
      - parasitics of the routed top
      - copy of build/scm/final.spef (extract_parasitics in the final stage)
-   * - scm_tx_on.sdc, scm_tx_off.sdc, scm_scan_shift.sdc
-     - constraints of the three modes as signed off
-     - copies of constraints/
+   * - scm_<mode>_<corner>.sdc (9)
+     - constraints of each mode at SS, TT and FF, self-contained, every port delay a number
+     - write_sdc in the session of the Liberty view of the same name, port delays rewritten
    * - scm.upf
      - the domains PD_AON and PD_TX, supply states and the clamps named as isolation
      - copy of constraints/scm.upf
@@ -59,8 +59,14 @@ Timing views
 
 Each Liberty file is written in a session of its own with only its corner's cell libraries
 loaded. With several corners loaded, every view takes the slow corner's clock-to-output. The
-session reads the routed database, the mode's SDC and the extracted SPEF, with propagated
-clocks. The library is named after the file (scm_tx_on_SS) and holds the one cell scm.
+session reads the routed database and the extracted SPEF, then the mode's SDC, as sign-off
+does, so that the helper picks its reference register on the routed clock tree. The library is
+named after the file (scm_tx_on_SS) and holds the one cell scm.
+
+The SPEF is read a second time just before write_timing_model. Once the SDC has been timed,
+each driver's reduced parasitic model holds its port load, and write_timing_model, which sets
+the port loads aside, then counts them again into every clock-to-output arc. On the T2
+database that made the arcs 7 to 27 ps too slow at SS (27 ps on gain_ready with its 10 fF).
 
 The SDCs normally give clk and ring_clk a BUFx4 driver. The session sets ``timing_views`` to 1
 before read_sdc, which leaves that driver out, because write_timing_model would otherwise add
@@ -96,17 +102,79 @@ The fakeram macros ship no layout, so they are empty cells in both GDS files. Th
 have no supply pins and leave out fillers and taps. scm.v instantiates scm_tx, which
 scm_tx/scm_tx.v defines. For flat timing, scm_tx/scm_tx.spef is read with ``-path u_tx``.
 
-The SDCs source the sign-off tool's sdc.tcl, which places the port budgets at the mean clock
-arrival of the layout, and they expect ``clock_tree_built`` to be 1 for propagated clocks. An
-integrator without that tool needs SDCs written out by write_sdc, which make handoff does not
-produce yet.
+Constraints
+-----------
+
+The project SDCs count each port budget from the mean clock arrival at the registers, through
+the sign-off tool's helper, which names the register nearest that mean as a reference pin.
+The hand-off SDCs need no helper. Every port delay counts from the clock edge at the port of
+scm (clk or ring_clk), with the clock arrival at that reference register added in:
+
+* an input delay is the budget plus the register's late arrival for -max, and plus its early
+  arrival for -min;
+* an output delay is the budget less the register's late arrival for -max, and less its early
+  arrival for -min.
+
+This is how OpenSTA applies a reference pin, so the hand-off SDCs give every port the slack
+that sign-off gave it. The arrivals depend on the corner, so there is one SDC for each mode
+and corner, and the head of each file names the reference register and its arrivals. At SS
+in tx_on the register is u_tx_clamps.product_word[43]_reg, at 484.4 ps early and 551.0 ps
+late on clk. Times are in ps, the unit of the ASAP7 libraries.
+
+The SDCs are written in the same session as the Liberty view of the same name, so they too
+leave out the BUFx4 driver of clk and ring_clk. The clocks are propagated. Sign-off also times
+with on-chip variation, recovery and removal, and clock gating checks, which are analysis
+settings rather than SDC commands.
 
 Checks
 ------
 
 flow/handoff.tcl reads every one of the nine top views back into OpenSTA and stops if one
-fails to parse, holds any cell other than scm, or lacks a pin for any port of the design. The
-Makefile stops on a missing or empty file.
+fails to parse, holds any cell other than scm, or lacks a pin for any port of the design. It
+also stops if a rewritten SDC still names a reference pin. The Makefile stops on a missing or
+empty file.
+
+scripts/check_views.sh then reads the views back as an integrator would and writes
+check/check_views.rpt beside them. It fails on any of these:
+
+* OpenSTA, for a mode and corner, reads the kit's libraries, scm.v with scm_tx/scm_tx.v, both
+  SPEFs (the partition's under u_tx) and the mode's SDC, and prints a warning, such as an
+  object that matches nothing or an unknown cell. A driver without parasitics is accepted
+  only where its net has no load.
+* A port of scm.v has no pin of the same direction in one of the nine Liberty views, a view
+  has a pin that is not a port (other than VDD, VDD_TX and VSS), or a view holds another cell.
+* scm.lef, read by OpenROAD, lacks a pin for a port or has one of another direction, or has a
+  pin or obstruction in the notch. scm.gds, read by KLayout, has a top cell other than scm, a
+  size other than the LEF's, or a pin label that is not on its LEF pin.
+* In tx_on at SS and FF, the slack of a port with the hand-off SDC differs from its slack with
+  the project SDC and helper by more than 0.01 ps, the rounding of the written delays.
+* In tx_on at SS and FF, a Liberty arc differs from the routed database by more than 2 ps.
+
+For the last check the routed database is timed with its SPEF and the hand-off SDC, once with
+the SDC's derates and once without. For each port and transition it gives the figure that the
+view's arc should hold: the setup arc is the period less the setup uncertainty less the worst
+required time at the input, the hold arc is the best required time at the input less the hold
+uncertainty, and the clock-to-output arc is the latest arrival at the output. The Liberty
+table is read at the pin's own load plus the SDC's load on the port. The ports with a
+set_max_delay bound (rst_n and ring_rst_n) are listed but not compared, because that bound is
+not a setup check.
+
+The 2 ps tolerance comes from what separates the two figures when the view is right. Both come
+from the same timer, parasitics and input drivers, and write_timing_model leaves out the
+derates, so the comparison is made without them. What remains is the linear reading of the
+seven-point load table, worth at most 0.4 ps on the T2 database, while setup and hold agree to
+0.01 ps. The faults that the check must catch are an order of magnitude larger: the
+double-counted port load above (7 to 27 ps) and the clock driver left in (13 to 17 ps).
+
+The clock-to-output arcs hold the latest arrival only, because write_timing_model writes one
+table for both. The report lists the earliest arrival beside it, which on the T2 database is
+7.6 to 18.6 ps earlier at SS and 3.5 to 9.2 ps earlier at FF. A hold check at a receiver
+outside that uses the views is optimistic by that much.
+
+The report also gives each figure with the sign-off's derates. The views hold no on-chip
+variation. At SS the derates add about 35 ps to clock-to-output, 40 ps to the hold requirement
+and 30 ps to the setup requirement of the ports, so chip integration must derate the views as
+it derates its own logic.
 
 The partition's views are not read back here. Its tx_on views are read by the top's flow and
 sign-off. Its scan_shift views hold the scan flops' SE pins in place of the port, as above

@@ -121,9 +121,77 @@ if {$view eq ""} {
 # TIMING VIEW
 # The SDCs leave out the clock ports' driving cell when timing_views is set, because
 # write_timing_model would add that cell's delay to every arc and hide hold outside.
+# The parasitics are read before the SDC, as sign-off does, so that the helper picks its
+# reference register on the routed clock tree.
+read_spef $::env(BUILD)/final.spef
 set timing_views 1
 set clock_tree_built 1
 read_sdc constraints/scm_$view_mode.sdc
+
+# SELF-CONTAINED SDC
+# The project SDCs count each port budget from the clock pin of a register that the sign-off
+# helper chooses. The copy for integration gives every delay as a number from the clock edge
+# at the port instead. The timer reads a reference pin at its late arrival for -max and at its
+# early arrival for -min, so those arrivals are added to input delays and subtracted from
+# output delays, which keeps every port check exactly as signed off.
+set library_name scm_${view_mode}_$corner
+set written_sdc $handoff_dir/$library_name.sdc
+write_sdc -no_timestamp -digits 3 $written_sdc.raw
+sta::worst_slack_cmd max
+
+set source [open $written_sdc.raw]
+set lines {}
+set references {}
+set rewritten 0
+foreach line [split [read $source] \n] {
+  if {![regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
+        -> command direction value options pin_name objects]} {
+    lappend lines $line
+    continue
+  }
+  if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $options -> clock_name] || [regexp {\-clock_fall} $options]} {
+    error "handoff: cannot resolve the reference of \"$line\""
+  }
+
+  # A delay for both sides is split, because each side takes its own arrival.
+  set sides {max min}
+  if {[regexp {\-(min|max)\M} $options -> side]} {
+    set sides $side
+  }
+  set pin [get_pins $pin_name]
+  foreach side $sides {
+    set arrival ""
+    dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+      if {[lindex $key 0] eq $clock_name} {
+        set arrival [sta::time_sta_ui $seconds]
+      }
+    }
+    if {$arrival eq ""} {
+      error "handoff: $clock_name has no rising arrival at $pin_name"
+    }
+    set sign [expr {$direction eq "input" ? 1 : -1}]
+    set side_options [expr {[llength $sides] == 1 ? $options : "$options -$side"}]
+    lappend lines [format "%s %.3f %s %s" $command [expr {$value + $sign * $arrival}] $side_options $objects]
+    dict set references "$clock_name $side $pin_name" [format %.3f $arrival]
+  }
+  incr rewritten
+}
+close $source
+file delete $written_sdc.raw
+
+set target [open $written_sdc w]
+puts $target "# Mode $view_mode at corner $corner, times in ps. Every port delay counts from the clock"
+puts $target "# edge at the port and includes the clock arrival at the reference register below."
+dict for {key arrival} $references {
+  lassign $key clock_name side pin_name
+  puts $target "#   $clock_name $side: $arrival at $pin_name"
+}
+puts -nonewline $target [join $lines \n]
+close $target
+if {[regexp -- {-reference_pin} [join $lines]]} {
+  error "handoff: $written_sdc still names a reference pin"
+}
+puts "handoff: $written_sdc with $rewritten port delays as numbers"
 
 # In shift the SDC holds scan_enable at 1, and OpenSTA passes no clock edge through an ICG whose
 # SE is held at 1, so every register behind a clock gate would drop out of the view. The case is
@@ -135,7 +203,8 @@ if {$view_mode eq "scan_shift"} {
   set_case_analysis 1 [get_pins u_tx/scan_enable]
 }
 
+# The parasitics are read again to clear the drivers' reduced models, which still hold the port
+# loads from the timing above. write_timing_model sets those loads aside but would otherwise
+# count them once more into every clock-to-output arc (7 to 27 ps at SS).
 read_spef $::env(BUILD)/final.spef
-
-set library_name scm_${view_mode}_$corner
 write_timing_model -library_name $library_name -cell_name scm $handoff_dir/$library_name.lib
