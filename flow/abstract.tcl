@@ -55,5 +55,10 @@ if {$stage eq "final" && [file exists $spef_file]} {
   estimate_parasitics -placement
 }
 
+# The mean clock arrival at the partition's registers, for the top's tree to balance against.
+set latency_file [open $::env(BUILD)/scm_tx_${view_mode}_$corner.latency w]
+puts $latency_file [format "clk %.2f" [mean_clock_arrival clk]]
+close $latency_file
+
 write_timing_model -library_name scm_tx_${view_mode}_$corner -cell_name scm_tx \
   $::env(BUILD)/scm_tx_${view_mode}_$corner.lib
