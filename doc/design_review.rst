@@ -125,3 +125,167 @@ Second review
        The transmit side starts at the current position, and software reloads its slots a and
        a+1 (and a+2 near the end of a drop) from POSITION.
      - bench tx_off (power-up at a nonzero position with every coefficient checked)
+
+Clock tree review
+-----------------
+
+The plan's section "Clock tree" was reviewed against the requirements, the clock tree stage
+(flow/cts.tcl) and the sign-off limits. The cases were worked on a trial build of that stage
+at each level, with placement parasitics. Figures are at SS unless FF is named. In that trial
+the partition's registers sit at a mean of 196 ps with 26 ps of skew, and the top's at 279 ps
+with 34 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The budgets leave out the clk port net. The builder places the root buffer at the middle
+       of its sinks, (82.3, 83.7) in the trial, so the port's driver carries 103 um of wire to
+       it, besides the transmit clock gate and a delay buffer, and the root sees 63 ps of slew.
+       The stage delays used (25 to 40 ps) are below those measured (root 44 to 54 ps, leaf
+       BUFx8 up to 57 ps), the transmit clock gate path takes 64 ps rather than 40 ps, and the
+       budget does not say whether it bounds the mean or the latest register. The latest top
+       register is at 293 ps, which leaves 7 ps of the 300 ps for routing, against a routed
+       insertion of 534 ps in the first full pass.
+     - medium
+     - Derive both budgets from the port net, root, levels, leaf and gate with measured stage
+       delays and an allowance for routing, and state that they bound the latest register.
+       Put a trunk buffer beside the clk pin, so that the port's driver sees a short net.
+     - tree report reports/6_cts.tree of both levels, and signoff clocks (clock latency) on
+       the routed levels
+   * - C2
+     - The section gives each level an insertion budget but no limit on the offset between the
+       partition's registers and the top's mean, and aligns them once, at SS, in 25 ps steps
+       that round anything under 12.5 ps away. In the trial the partition's registers end
+       19 ps early at SS and 23 ps early at FF (detailed placement after the step moved them
+       further), and registers over both levels span 243 to 293 ps. Every ps that the
+       partition's insertion moves after the top was balanced goes into that offset. Late,
+       it costs a ps of hold on each of the partition's 131 inputs against a top register,
+       since the partition's SDC gives them a minimum input delay of 0 at its own mean (a
+       30 ps move is about 390 hold buffers at three a pin). Early, it costs hold on each of
+       its 74 outputs. The transmit clock gate already takes the port net, so once the
+       partition passes its 230 ps budget the only correction left is to delay the whole top
+       tree. The port reference paragraph also rests on this balance.
+     - high
+     - State the allowed offset of the partition's mean from the top's mean at SS and at FF
+       (for example 10 ps) and take it out of the partition's port budgets. Align at both
+       corners with the routed partition's latency of each corner, measure again after each
+       step, and check the offset on the routed top.
+     - flat timing tx_on at SS and FF (reference lines, and hold on the port paths between
+       the levels)
+   * - C3
+     - Copying gates to groups of 16 puts every gate at the leaf and gives one enable up to 34
+       copies across an array, but the section budgets no clock gating check. A copy's clock
+       pin leads the registers' mean by 40 to 60 ps, and ICGx8DC needs 62 to 97 ps of setup.
+       In the partition the hold input reaches clock_gate_copy_16 with 5.9 ps to spare after
+       six buffers. At the top u_packer.hold_reg reaches its clock_gate_copy_16 with 9.5 ps to
+       spare, and 25 of the 408 gate enables have less than 50 ps.
+     - high
+     - Give the gating check a budget in the section: the enable must arrive within the period
+       less the gate's lead, the ICG's setup and 28 ps. Build a buffer tree for the enable of
+       every copied gate. Give the partition's hold input a smaller outside share than its
+       other inputs, or duplicate the hold register for each array.
+     - signoff slack (gating checks at SS) of both levels
+   * - C4
+     - SRAM taps are balanced to the registers' mean, while the SRAMs have a flat 50 ps hold at
+       every corner (typical view only) and hold repair stops at a 5 ps margin. In the trial
+       232 of the top's 618 SRAM inputs end within 15 ps of a hold failure at FF, the worst at
+       4.9 ps. The tap of corner-turn half 1 is still 23 ps late at SS and 14 ps at FF after
+       the late-tap rule. The earlier routed top failed on the other half's addr_in[3] by
+       2.1 ps. The worst setup slack at any SRAM input is 80 ps.
+     - high
+     - Aim every SRAM tap about 20 ps ahead of the mean, which also helps the read paths, and
+       repair hold at SRAM inputs with a 15 ps margin. State the tap's window.
+     - signoff slack (hold at FF on the routed top), and the SRAM clock pin lines of the tree
+       report
+   * - C5
+     - The section says that gates and ungated registers are sinks of one tree, each register
+       one stage below the last level. The builder makes a separate tree for the ungated
+       registers with no leaf stage, behind three delay buffers of its own (105 ps) and any
+       balance buffers. A BUFx12 with 12 loads (29.5 fF) then drives
+       u_rx.u_array.last_addr[0]_reg/CLK at 103 ps of slew. The 105 ps chain is uncommon path
+       for OCV between ungated and gated registers, and it sits ahead of u_packer.hold_reg,
+       the enable source of C3.
+     - high
+     - Put ungated registers in groups of 16 within 20 um behind a BUFx8 leaf at the gates'
+       level, state the depth of both trees, and allow at most two delay buffers in a chain.
+     - signoff clocks (slew at TT), tree report, and the count of delay buffers in the clock
+       tree log
+   * - C6
+     - The partition's root buffer sits at its middle (53.5, 34.0), 78 um of wire from its clk
+       pin at (98.9, 1.7). The latency file is written with no driver on clk, the partition's
+       own run drives clk with a BUFx4 (67 ps of slew at clkbuf_0_clk/A), and its view gives
+       the pin 4.9 fF, while at the top an ICGx4 drives the whole wire. The alignment at the
+       top leaves out that drive, which only flat timing sees.
+     - medium
+     - Place a buffer beside the partition's clk pin, so that the pin loads one buffer input,
+       and write the latency with the ICGx4 as the clock's driver.
+     - flat timing reference lines, and the tree report of scm_tx
+   * - C7
+     - The section states no clock slew limit and no set of pins that it applies to. Sign-off
+       holds register clock pins to 60 ps at TT, the requirements ask for a tree built to the
+       limit at SS, and the stage's own check counts every clock input pin at SS. Gated groups
+       have margin (16 registers over a 19.3 um span show 25 ps), but 32 pins of the top are
+       over at SS (C5, and the root net at 63 to 79 ps), the partition's root input is at
+       67 ps, and its leaf buffer inputs show 48 to 52 ps before routing.
+     - medium
+     - State 60 ps at every clock tree pin at SS, meet it at the root nets through the fixes of
+       C1 and C6, and keep leaf wires short enough to hold it after routing.
+     - signoff clocks (slew at TT), the stage summary line of clock pins over 60 ps, and the
+       own clock-pin slew check on the final layout
+   * - C8
+     - "Within 30 ps of the mean (5% of the period is 47 ps)" reads as the limit. Sign-off's bar
+       is the larger of 5% of the period and 30 ps, so 47 ps for clk, 250 ps for ring_clk and
+       500 ps in shift. The balance step holds port registers no closer to the mean than the
+       level's skew budget, and the top's 50 ps lets one sit 50 ps off. The trial passes at
+       14 ps, and the earlier routed top failed at 70 ps.
+     - low
+     - Give the bars, and keep 30 ps as the stage's own target to leave margin for routing.
+       Balance every last-level driver that clocks a port register to within 15 ps of the
+       mean.
+     - signoff clocks (port skew at SS, TT and FF), and the port skew lines of
+       reports/6_cts.rpt
+   * - C9
+     - The hold-buffer budget of 2,000 over both levels is not derived. The trial clock tree
+       stage alone took 1,621 (604 in the partition and 1,017 at the top), which leaves 379 for
+       global route, the ECO and any offset between the levels (C2).
+     - medium
+     - Derive the budget from the SRAM inputs, the shift paths into SI and the ports between
+       the levels, with the growth from routing, or remove the figure.
+     - clock tree and ECO logs of both levels (hold buffers)
+   * - C10
+     - With scan_enable held at 1 on the port, as the shift SDCs do, an OpenROAD session on a
+       database passes no clock through the ICGs. On the trial partition 19 of 1,636 registers
+       get a clock arrival and no path reaches a gated flop's SI, and the routed partition of
+       the first full pass gives the same 19. Sign-off's own shift run counted all 1,639 pins
+       as clocked. The section does not say how hold from Q to SI between gate groups at FF is
+       checked on the built tree.
+     - medium
+     - State that every own timing session in shift moves the case analysis from the port to
+       the flops' SE pins, as the partition's shift views do, and that the skew budgets hold
+       in shift at FF.
+     - flat timing scan_shift at FF, with the count of clocked registers
+   * - C11
+     - ring_clk has no row in the budget table. The trial tree gives 297 registers at a mean of
+       113 ps (66 ps at FF) with 20 ps of skew, on a root buffer near its pin.
+     - low
+     - Add a row for ring_clk with its insertion, skew and port bar (250 ps).
+     - tree report (ring_clk lines), and signoff clocks (port skew of ring_clk)
+   * - C12
+     - The farthest register lies 260 um from the pin only with clk at the left end of its
+       range (0.62S, 103 um). The section allows up to 0.98S, which puts the gain zone's top
+       left corner 327 um away, and the budget has no term for the longer port net.
+     - low
+     - Fix clk at the left end of the lower right arm.
+     - floorplan check (pin sides)
+
+Cases that gave no finding: a group of 16 registers over a 19.3 um span (25 ps of slew at its
+farthest clock pin), the farthest register of the gain zone (u_gain_port.input_data[57]_reg,
+253 um from the pin, within 2 ps of the mean), and tx_off, where the closed transmit clock gate
+holds the partition's clk pin low and the top's tree is unchanged.

@@ -397,6 +397,99 @@ Clock gating is used throughout. Synthesis puts an ICG on every register group t
 enable, and every such gate is enabled during reset so that synchronous resets reach its
 registers. Clock gates and synchronizers sit behind wrappers (scm_clock_gate, scm_sync).
 
+Clock tree
+----------
+
+Both levels build their trees the same way in the clock tree stage (flow/cts.tcl). Delays
+below are SS figures of the LVT cells with placement parasitics, the clock wires estimated at
+M5's 19 ohm/um and 0.17 fF/um. The tree's nets are routed on M4 to M7.
+
+Entry points. clk and ring_clk enter on the bottom edge of the lower right arm (x from 0.62S
+to 0.98S). The partition's clk pin sits on its right edge, 1 to 13 um above the die's bottom
+edge, so the path from the top's clk pin to it runs along the bottom of the die. The transmit
+clock gate (u_power.u_tx_clock_gate, ICGx4) is the only cell between them.
+
+Clock gates. Synthesis gives one gate to each enable, and a gate then clocks up to 535
+registers spread over a whole array. Before the tree is built, each gate is copied for every
+group of up to 16 registers within a 20 um span (width plus height), and each copy (ICGx8DC)
+is placed at the middle of its group and drives it alone, in about 25 ps with about 30 ps of
+slew. The tree builder is given only the root nets, so it takes gates and registers outside
+gates as sinks and builds nothing behind a gate. Every gated register therefore sits exactly
+one gate below the tree's last level. A copy's enable is repaired with the rest of the logic,
+and its clock gating check is timed like any setup check: the enable has the period less the
+copy's lead on the registers (40 to 60 ps), the gate's setup and the 28 ps of uncertainty.
+
+Trunk and levels. The builder puts an H-tree of BUFx12 across the level's area, with leaf
+BUFx8 taking up to three gates within 20 um. Each clock pin gets a BUFx12 beside it, because
+the builder's root buffer sits at the middle of the sinks, up to 100 um away, and the port's
+driver gave that wire 95 ps of slew. Registers outside gates get a BUFx8 leaf for every group
+of 16 within 20 um, fed from the net ahead of the nearest last-level driver of the same clock,
+since the builder drove some of them straight from an H-tree buffer 50 um away (106 ps of
+slew). The stage fails if any register ends on another clock port than before the tree.
+
+SRAMs. The SRAMs' clock pins (25 fF each) are taken off the tree before it is built, and each
+gets a BUFx12 at its pin fed from the net ahead of the nearest last-level driver. Its aim is
+20 ps ahead of the registers' mean: the SRAM needs 50 ps of hold at every corner, while its
+inputs had about 80 ps of setup to spare.
+
+Balance. After the tree, every last-level driver whose registers are early against their
+clock's mean at SS gets delay buffers (BUFx12, about 25 ps each) ahead of it, and so does
+every SRAM tap. A late tap is first fed one level further up. The steps leave groups within
+about 12 ps of the aim. At the top, the partition's registers sit the partition's own
+insertion below its clk pin, which the abstract stage writes beside the timing views. The
+transmit clock gate is fed as far up the tree as needed for the partition's pin to lead the
+top's mean by that insertion; if even the port's net is late, the rest of the top's tree is
+delayed instead. The offset between the two levels' means is therefore within about 12 ps at
+SS once both are routed as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and level
+     - stages from the pin to a register
+     - insertion budget at SS
+     - skew budget at SS
+   * - clk, scm_tx
+     - pin buffer, root, two or three H-tree levels, leaf, gate
+     - 240 ps
+     - 35 ps
+   * - clk, scm
+     - pin buffer, root, four or five H-tree levels, leaf, gate, delay buffers
+     - 320 ps
+     - 50 ps
+   * - ring_clk, scm
+     - pin buffer, root, two or three levels, leaf
+     - 160 ps
+     - 30 ps
+
+The partition's budget is seven stages of 25 to 35 ps. The top's registers lie up to 260 um
+(Manhattan) from the clk pin when it sits at 0.62S, and up to 330 um at 0.98S, which the
+H-tree covers in four or five levels of 35 to 45 ps, plus the pin buffer, the leaf and the
+gate, so 250 to 290 ps. The partition's registers are reached through the pin buffer, the
+transmit clock gate and its wire (about 60 ps) and the partition's insertion, so the two
+levels meet near 260 to 280 ps, and the budget leaves about 40 ps for the routed wires. The
+budgets bound the mean, and every register lies within the skew budget around it.
+
+Sign-off holds the registers on port paths within the larger of 5% of the period and 30 ps of
+their clock's mean at every corner (47 ps for clk, 250 ps for ring_clk), and register clock
+pins to 60 ps of slew at TT. The stage's own targets are 30 ps for port registers and 60 ps
+of slew at SS at every clock pin, which leaves margin for routing.
+
+Hold. Hold is repaired with a margin of 5 ps at the tool's default buffer cap, in the tree
+stage, after global route and in the ECO, with scan_enable free so that the shift paths into
+SI are repaired too. Most hold buffers sit on those shift paths, where the next register's SI
+is a short wire from the last one's QN and the 5% early and late derates on the unshared
+clock path add about 10 ps, and on the SRAM inputs (50 ps of hold). The budget is 2,000 hold
+buffers over both levels, about one for every three registers.
+
+Port reference. The block's port budgets count from the mean clock arrival at the top's own
+registers, as the sign-off SDC helper takes it on the top with the partition as a timing
+view. The flat timing check (scripts/flat_timing.sh) finds that reference on the top alone
+and applies the same register in the flat run. The timing views and the self-contained SDCs
+of the hand-off carry this reference, so flat timing must judge the same budgets, and since
+the tree balances the partition's registers to the same mean, the partition's registers
+would move it by only a few picoseconds.
+
 Resets
 ------
 
@@ -523,6 +616,12 @@ scm_tx ports: clk (the gated transmit clock), tx_rst, scan_enable, scan_in[2:0],
 scm_side input above except clk and rst; outputs p_valid, p_index[4:0], p_word[63:0],
 build_busy and scan_out[2:0]. Every scm_tx output goes through one clamp at the top.
 
+The top raises the partition's step_valid only for steps of taps on the transmit path. The
+transmit array therefore idles through bypass taps, and p_valid rises only for words of
+transmit taps, which read a working copy that the always-on side holds valid. The clamp
+register is never loaded with a word computed from a copy that has not been built since the
+transmit reset.
+
 Floorplan
 ---------
 
@@ -585,5 +684,13 @@ or a failing test, and is listed here with it.
 
    * - change
      - reason
-   * - none since the freeze
-     -
+     - files
+     - commit
+   * - The top issues steps to the partition only for transmit taps, and the array output
+       check expects product words for transmit tags only.
+     - The VDD_TX-cut netlist simulation failed on the routed netlists of both levels. Eight
+       cycles after pwr_tx_active rose again after a power-down, the 64 flops of
+       u_tx_clamps.product_word took word 31 of the last bypass tap, which the partition had
+       computed from a working copy half not written since the transmit reset.
+     - rtl/scm.sv, doc/plan.rst
+     - this change

@@ -42,160 +42,406 @@ foreach inst [$block getInsts] {
   lappend held_pins $pin
 }
 
-# GATES OF MACROS
-# An ICG that clocks a hardened block drives the block's clock pin and the wire to it alone, and
-# the ICGx1 from synthesis breaks the slew limit there. It is raised to ICGx4 of its own flavour.
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match ICGx1_* [$master getName]]} continue
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx4_} [$master getName]]]
-      puts "cts: [$inst getName] raised to [[$inst getMaster] getName] for [[$iterm getInst] getName]"
-      break
+# GROUPS BY LOCATION
+# Items are {object x y}. A set with more items than the limit, or wider plus taller than the
+# span, is cut across its longer side into halves that take their share of the groups needed.
+proc split_groups {items limit span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {([llength $items] + $limit - 1) / $limit}]
+  if {$count <= 1 && $width + $height <= $span || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set count [expr {max($count, 2)}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -index 0 $items]]
+  set cut [expr {round(double([llength $items]) * ($count / 2) / $count)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $cut end] $limit $span]]
+}
+
+proc located {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $iterm [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc middle {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {round($sum_x / [llength $items])}] [expr {round($sum_y / [llength $items])}]]
+}
+
+proc place_at {inst xy} {
+  $inst setLocation {*}$xy
+  $inst setPlacementStatus PLACED
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
+  }
+  return $loads
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]}]
+}
+
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# The port that clocks a net or a driver, found through the buffers and gates above it.
+proc net_port {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set net [[clock_input [$driver getInst]] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc clock_port {inst} {
+  return [net_port [[clock_input $inst] getNet]]
+}
+
+# Every register's clock port, to be compared once the tree is done.
+proc register_ports {} {
+  set ports {}
+  foreach inst [$::block getInsts] {
+    if {![is_register $inst]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict set ports [$inst getName] [net_port [$pin getNet]]
+    }
+  }
+  return $ports
+}
+
+set ports_before [register_ports]
+
+# CLOCK GATES AT THEIR REGISTERS
+# A gate from synthesis clocks up to 535 registers spread over the whole array, and the tree
+# builder then puts four or five levels behind it. Each gate is instead copied once for every
+# group of up to 16 registers within a 20 um span (width plus height), and every copy sits at
+# its group's middle and drives it alone. ICGx8DC drives such a group (about 15 fF) in about
+# 25 ps at SS, so every gated register sits one gate below the tree's last level. Groups of 24
+# left clock pins at 60 to 70 ps at SS.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_group_limit 16
+set gate_group_span [expr {20 * $dbu}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+foreach gate $gates {
+  set loads [input_loads [[$gate findITerm GCLK] getNet]]
+  set registers_only 1
+  foreach iterm $loads {
+    if {![is_register [$iterm getInst]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only || $loads eq ""} {
+    # A gate of a hardened block drives its clock pin and the wire to it alone.
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    puts "cts: [$gate getName] drives [llength $loads] pins outside registers, raised to ICGx4"
+    continue
+  }
+  set groups [split_groups [lmap iterm $loads {located $iterm}] $gate_group_limit $gate_group_span]
+  $gate swapMaster $gate_master
+  place_at $gate [middle [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set name clock_gate_copy_$gate_copies
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at $copy [middle $group]
+    incr gate_copies
+  }
+}
+puts "cts: [llength $gates] clock gates, $gate_copies copies added"
+
+# SCAN ENABLE AND SCAN MODE TREES
+# Functional modes hold both ports by case analysis, so repair never buffers them and the
+# sign-off slew limit (320 ps) broke at gate SE pins far from the port. Each gets its own tree
+# below its port buffer: leaves of up to 16 pins, then up to 8 buffers a branch, each group
+# within a 60 um span.
+proc buffer_tree {port_name} {
+  set bterm [$::block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    return
+  }
+  set port_loads [input_loads [$bterm getNet]]
+  if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "cts: $port_name does not drive a port buffer alone"
+  }
+  set root [[[lindex $port_loads 0] getInst] findITerm Y]
+  set root_net [$root getNet]
+
+  set sinks {}
+  set pending [list $root_net]
+  set old_buffers {}
+  while {$pending ne ""} {
+    set pending [lassign $pending net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend old_buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne $root_net && [$net getITerms] eq ""} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+
+  set level [lmap iterm $sinks {located $iterm}]
+  set limit 16
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set index 0
+  set levels 0
+  while {[llength $level] > $limit} {
+    set next {}
+    foreach group [split_groups $level $limit [expr {60 * $::dbu}]] {
+      set name ${port_name}_tree_$index
+      set buffer [odb::dbInst_create $::block $master $name]
+      set net [odb::dbNet_create $::block $name]
+      [$buffer findITerm Y] connect $net
+      foreach item $group {
+        [lindex $item 0] connect $net
+      }
+      set xy [middle $group]
+      place_at $buffer $xy
+      lappend next [list [$buffer findITerm A] {*}$xy]
+      incr index
+    }
+    set level $next
+    set limit 8
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+    incr levels
+  }
+  foreach item $level {
+    [lindex $item 0] connect $root_net
+  }
+  puts "cts: $port_name drives [llength $sinks] pins through $index buffers in $levels levels"
+}
+foreach name {scan_enable scan_mode} {
+  buffer_tree $name
+}
+
+# Each gate's enable now reaches its copies too.
+estimate_parasitics -placement
+repair_design
+
+# TREE
+# Only the root nets are given to the builder, so that it treats every clock gate as a sink
+# and leaves the gated nets as they are.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+repair_clock_inverters
+set root_nets {}
+foreach name {clk ring_clk} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    lappend root_nets [[$bterm getNet] getName]
   }
 }
 
-# TREE
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-repair_clock_inverters
-
 # Dummy loads are left out, because with two corners loaded the builder finds no layout for its
 # dummy inverter (CTS-0118).
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+# The builder takes the gates for macros, since it knows their insertion delay. It would cluster
+# them four at a time over up to 84 um, and the long leaf wires broke the clock pin slew, so a
+# leaf takes three gates within 20 um. Registers outside gates go 16 to a leaf within 20 um.
+clock_tree_synthesis -clk_nets $root_nets -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -macro_clustering_size 3 -macro_clustering_max_diameter 20 \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L
 
 proc distance {a_x a_y b_x b_y} {
   return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
 }
 
+# LAST-LEVEL DRIVERS
+# Gates and leaf buffers that drive registers.
+proc last_level {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [input_loads [$output getNet]] {
+      if {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# CLOCK PORT BUFFERS
+# The builder puts its root buffer at the middle of the sinks, up to 100 um from the pin, and
+# the port's driver then gave the root net 95 ps of slew. A BUFx12 at each clock pin takes
+# that wire.
+foreach name {clk ring_clk} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port
+  set port_loads [input_loads [$bterm getNet]]
+  if {[llength $port_loads] != 1} {
+    error "cts: $name drives [llength $port_loads] pins after its port buffer"
+  }
+  [[[[lindex $port_loads 0] getInst] findITerm Y] getNet] setSigType CLOCK
+}
+
+# LEAF GROUPS
+# The builder gives registers outside gates no leaf stage of its own: an H-tree buffer can
+# drive a dozen of them over 40 um, which left 106 ps of slew at a clock pin. Each buffer
+# that drives registers is replaced by a BUFx8 for every group of up to 16 within 20 um, as the
+# gates are copied, unless it drives one such group from within 10 um. A copy is fed from the net ahead of the last-level driver nearest to its group, so that no
+# branch net has to reach across the whole spread.
+proc nearest {drivers xy} {
+  set best ""
+  foreach driver $drivers {
+    lassign [$driver getLocation] x y
+    set distance [distance $x $y {*}$xy]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $driver]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set drivers [last_level]
+set driver_ports [lmap driver $drivers {clock_port $driver}]
+set leaf_copies 0
+set emptied {}
+foreach driver $drivers {
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set port [clock_port $driver]
+  set same_clock {}
+  foreach other $drivers other_port $driver_ports {
+    if {$other_port eq $port} {
+      lappend same_clock $other
+    }
+  }
+  set registers {}
+  foreach iterm [input_loads [[$driver findITerm Y] getNet]] {
+    if {[is_register [$iterm getInst]]} {
+      lappend registers [located $iterm]
+    }
+  }
+  set groups [split_groups $registers $gate_group_limit $gate_group_span]
+  if {[llength $groups] == 1 && [distance {*}[lrange [$driver getLocation] 0 1] {*}[middle [lindex $groups 0]]] <= 10 * $dbu} continue
+  foreach group $groups {
+    set xy [middle $group]
+    set name clock_leaf_copy_$leaf_copies
+    set copy [odb::dbInst_create $block $leaf_master $name]
+    [$copy findITerm A] connect [[clock_input [nearest $same_clock $xy]] getNet]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at $copy $xy
+    incr leaf_copies
+  }
+  if {[input_loads [[$driver findITerm Y] getNet]] eq ""} {
+    lappend emptied $driver
+  }
+}
+foreach driver $emptied {
+  set net [[$driver findITerm Y] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "cts: $leaf_copies leaf buffers added for registers outside gates, [llength $emptied] emptied buffers removed"
+
 # MACRO CLOCK TAPS
 # Each SRAM clock pin loads 25 fF, too much to share a leaf with registers, so every SRAM gets a
-# buffer of its own beside the pin. The buffer is fed from the net ahead of the nearest leaf
-# buffer of the ungated tree, so that the SRAM is clocked with the registers of that leaf.
-proc ungated {net} {
-  while {$net ne $::root_net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-
-set leaf_buffers {}
-foreach net [$block getNets] {
-  if {$net eq $root_net} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      if {[ungated $net]} {
-        lappend leaf_buffers [$driver getInst]
-      }
-      break
-    }
+# BUFx12 of its own beside the pin. It is fed from the net ahead of the nearest last-level
+# driver, so that the SRAM is clocked one stage below the tree's last level, as the registers
+# are.
+set drivers {}
+foreach driver [last_level] {
+  if {[clock_port $driver] eq "clk"} {
+    lappend drivers $driver
   }
 }
-if {$held_pins ne "" && $leaf_buffers eq ""} {
-  error "cts: no ungated leaf buffer to clock the SRAMs from"
+if {$held_pins ne "" && $drivers eq ""} {
+  error "cts: no last-level driver of clk to clock the SRAMs from"
 }
-
-set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach pin $held_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [distance $x $y $pin_x $pin_y]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $buffer]
-    }
-  }
-  set feed [[[lindex $best 1] findITerm A] getNet]
+  set feed [[clock_input [nearest $drivers [list $pin_x $pin_y]]] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  place_at $buffer [list [expr {round($pin_x)}] [expr {round($pin_y)}]]
   puts "cts: [[$pin getInst] getName] clocked by [$buffer getName] from [$feed getName]"
   incr index
 }
 
-# BRANCH ENDS
-# The tree builder can leave a leaf buffer across a macro from its sinks, and an ICG with its
-# first buffer far away then drives a long wire on its own weak output. Both cost clock slew once
-# routed on the lower layers. Each leaf buffer is moved to the middle of its sinks and each such
-# first buffer beside its ICG, and legalization then finds the nearest free sites.
-set leaf_reach [expr {10 * $dbu}]
-set moved 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-  set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  lassign [$inst getLocation] x y
-  if {[string match BUF* $master]} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set leaf 1
-    foreach iterm $loads {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-      }
-      lassign [$iterm getAvgXY] found load_x load_y
-      set sum_x [expr {$sum_x + $load_x}]
-      set sum_y [expr {$sum_y + $load_y}]
-    }
-    if {!$leaf || $loads eq ""} continue
-    set middle_x [expr {round($sum_x / [llength $loads])}]
-    set middle_y [expr {round($sum_y / [llength $loads])}]
-    if {[distance $x $y $middle_x $middle_y] > $leaf_reach} {
-      $inst setLocation $middle_x $middle_y
-      incr moved
-    }
-  } elseif {[string match ICG* $master] && [llength $loads] == 1} {
-    set first [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$first getMaster] getName]]} {
-      $first setLocation $x $y
-      incr moved
-    }
-  }
-}
-puts "cts: $moved branch-end buffers moved"
-
-# LONG CLOCK WIRES
-# The tree's own estimate takes clock wires on M5, but the leaves and short branches are routed
-# on M2 to M4, where a long wire breaks the 60 ps limit. Such wires get a buffer. Every other
-# buffer is barred meanwhile, so that the tree stays in LVT BUFx12 alone. The limit was found by
-# trial: 30 um keeps the partition's leaves in bounds, while at the top it put 171 buffers on the
-# trunks and spread the port registers 109 ps from the mean, so the top takes 60 um.
-set clock_wire_limit [expr {$design eq "scm_tx" ? 30 : 60}]
-set other_buffers {}
-foreach cell [get_lib_cells */BUF*] {
-  set name [get_name $cell]
-  if {$name ne "BUFx12_ASAP7_75t_L" && ![string match *xp* $name]} {
-    lappend other_buffers $cell
-  }
-}
-set_dont_use $other_buffers
-repair_clock_nets -max_wire_length $clock_wire_limit
-unset_dont_use $other_buffers
-
 # LEGALIZE
 estimate_parasitics -placement
 detailed_placement
+
+# Every register must still be clocked from the port that clocked it before the tree.
+set moved_registers 0
+dict for {name port} [register_ports] {
+  if {![dict exists $ports_before $name] || [dict get $ports_before $name] ne $port} {
+    incr moved_registers
+  }
+}
+if {$moved_registers || [dict size [register_ports]] != [dict size $ports_before]} {
+  error "cts: $moved_registers registers changed clock port"
+}
 
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again so that the port delays count from the registers' mean clock arrival.
@@ -238,14 +484,218 @@ proc report_stage {path title} {
   puts $report [format "clock pins over 60 ps %d, worst %.1f ps at %s" $over $worst $worst_pin]
   close $report
 }
+# TREE REPORT
+# Clock arrival at every register, SRAM clock pin and partition clock pin, midway between early
+# and late as the sign-off SDC helper takes it, by clock and corner.
+proc tree_report {path title} {
+  set report [open $path a]
+  puts $report "== $title"
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner {SS FF} {
+      set times {}
+      dict for {pin corners} $pins {
+        lappend times [sta::time_sta_ui [dict get $corners $corner]]
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts $report [format "%-8s %s registers %5d  mean %6.1f  min %6.1f  max %6.1f  skew %5.1f ps" $clock $corner \
+        [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        puts $report [format "%-8s clock pin %s (%s)  SS %6.1f  FF %6.1f ps" $clock [get_full_name $pin] [$master getName] \
+          [sta::time_sta_ui [dict get $corners SS]] [sta::time_sta_ui [dict get $corners FF]]]
+      }
+    }
+  }
+  set buffers 0
+  set gates 0
+  foreach inst [$::block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gates
+    } else {
+      incr buffers
+    }
+  }
+  set hold 0
+  foreach inst [$::block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+  }
+  puts $report "clock buffers $buffers, clock gates $gates, hold buffers $hold"
+  close $report
+}
+set tree_file $::env(BUILD)/reports/6_cts.tree
+file delete $tree_file
+tree_report $tree_file "tree built"
+
+# BALANCE
+# The builder balances registers and gates coarsely. Every last-level driver whose registers are
+# clocked early against their clock's mean at SS gets delay buffers ahead of its clock input,
+# about 25 ps each, and every SRAM tap is brought to the mean likewise.
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_step 25e-12
+set delay_count 0
+proc delay_input {inst count} {
+  set input [clock_input $inst]
+  for {set step 0} {$step < $count} {incr step} {
+    set feed [$input getNet]
+    set name clock_delay_$::delay_count
+    set buffer [odb::dbInst_create $::block $::delay_master $name]
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    place_at $buffer [lrange [$inst getLocation] 0 1]
+    incr ::delay_count
+  }
+}
+
+proc steps_for {early} {
+  return [expr {int(floor($early / $::delay_step + 0.5))}]
+}
+
+proc arrival_at {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $found {
+    return [dict get $corners $corner]
+  }
+  return ""
+}
+
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set clock_means {}
+dict for {clock pins} $latencies {
+  set sum 0.0
+  set groups {}
+  dict for {pin corners} $pins {
+    set time [dict get $corners SS]
+    set sum [expr {$sum + $time}]
+    set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    dict lappend groups $driver $time
+  }
+  set mean [expr {$sum / [dict size $pins]}]
+  dict set clock_means $clock $mean
+  dict for {driver times} $groups {
+    set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [steps_for $early]
+    if {$count > 0} {
+      delay_input $driver $count
+    }
+  }
+}
+
+# SRAM taps aim 20 ps ahead of the mean. The SRAMs need 50 ps of hold at every corner, while
+# their inputs had about 80 ps of setup to spare. A tap that lands late is fed one level
+# further up first.
+set sram_lead 20e-12
+set clk_mean [dict get $clock_means clk]
+foreach inst [$block getInsts] {
+  if {![string match macro_clock_buffer_* [$inst getName]]} continue
+  set pin [lindex [input_loads [[$inst findITerm Y] getNet]] 0]
+  set early [expr {$clk_mean - $sram_lead - [arrival_at $pin SS]}]
+  set feed_driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$early < -$delay_step / 2 && $feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [[[$feed_driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set early [expr {$clk_mean - $sram_lead - [arrival_at $pin SS]}]
+  }
+  set count [expr {max(0, [steps_for $early])}]
+  if {$count > 0} {
+    delay_input $inst $count
+  }
+  puts [format "cts: %s clocked %.1f ps before its aim, %d delay buffers added" [[$pin getInst] getName] [sta::time_sta_ui $early] $count]
+}
+
+# PARTITION CLOCK
+# The partition's registers sit a fixed latency below its clock pin, as its views give it. Its
+# clock gate is fed as far up the tree as needed for that pin to lead the top's mean by the
+# latency. If even the port's own net is late, everything else on it is delayed instead.
+if {$design eq "scm"} {
+  set latency_file [open $partition_build/scm_tx_tx_on_SS.latency]
+  lassign [gets $latency_file] latency_clock partition_latency
+  close $latency_file
+  set partition_pin ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters} {
+      set partition_pin [$inst findITerm clk]
+    }
+  }
+  set target [expr {$clk_mean - $partition_latency * 1e-12}]
+  set partition_gate [[[$partition_pin getNet] getFirstOutput] getInst]
+  set late [expr {[arrival_at $partition_pin SS] - $target}]
+  while {$late > $delay_step / 2} {
+    set gate_input [clock_input $partition_gate]
+    set feed_driver [[$gate_input getNet] getFirstOutput]
+    if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} break
+    $gate_input disconnect
+    $gate_input connect [[[$feed_driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set late [expr {[arrival_at $partition_pin SS] - $target}]
+  }
+  set count [steps_for $late]
+  if {$count > 0} {
+    set root [[clock_input $partition_gate] getNet]
+    set others {}
+    foreach iterm [input_loads $root] {
+      if {[$iterm getInst] ne $partition_gate} {
+        lappend others $iterm
+      }
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      set name clock_delay_$delay_count
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm Y] connect $net
+      place_at $buffer [lrange [[[lindex $others 0] getInst] getLocation] 0 1]
+      set root $net
+      incr delay_count
+    }
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  set count [steps_for [expr {-$late}]]
+  if {$count > 0} {
+    delay_input $partition_gate $count
+  }
+  puts [format "cts: partition clock pin %.1f ps late against a latency of %.1f ps, fed from %s" \
+    [sta::time_sta_ui $late] $partition_latency [[[clock_input $partition_gate] getNet] getName]]
+}
+puts "cts: $delay_count delay buffers added"
+
+detailed_placement
+read_sdc $sdc_file
+estimate_parasitics -placement
+tree_report $tree_file "balanced"
+
 set summary $::env(BUILD)/reports/6_cts.summary
 file delete $summary
 report_stage $summary "tree built"
 
 # TIMING REPAIR
 # Hold is repaired with scan_enable free, so that the shift paths into SI get their delay too.
-# The SDC is then read again for the reports.
-set hold_margin 15
+# The SDC is then read again for the reports. A margin of 15 ps took 1,300 hold buffers in the
+# partition alone, most on scan paths into SI; the ECO on the extracted layout mends the rest.
+set hold_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 report_stage $summary "setup repaired"
 
@@ -254,14 +704,13 @@ foreach name {scan_enable scan_mode} {
     unset_case_analysis [get_ports $name]
   }
 }
-# At the top the gated branches end up to 190 ps apart, and the default cap of 20% of the
-# instances stopped hold repair (RSZ-0060) with 3,300 endpoints still short. The cap is doubled.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin
 read_sdc $sdc_file
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage $summary "hold repaired"
+tree_report $tree_file "hold repaired"
 
 # REPORTS
 set report_file $::env(BUILD)/reports/6_cts.rpt

@@ -85,7 +85,10 @@ estimate_parasitics -global_routing
 report_stage $summary "design repaired"
 
 # TIMING REPAIR
-set hold_margin 15
+# A hold margin of 5 ps, as in the tree stage. With 15 ps the partition alone took 1,300 hold
+# buffers, most of them on scan paths into SI, and the ECO on the extracted layout mends what
+# the estimate leaves.
+set hold_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 foreach name {scan_enable scan_mode} {
   if {[$block findBTerm $name] ne "NULL"} {
