@@ -179,7 +179,7 @@ if [ "$level" = scm ]; then
     not_run clock_slew
   fi
 
-  # The four-state simulation of the cut takes about 16 minutes on one thread, so it runs last.
+  # The four-state simulation of the cut takes about 18 minutes on synthesized and 23 on routed netlists, on one thread, so it runs last.
   if wanted vddtx_cut; then
     run vddtx_cut env VDDTX_CUT_DIR="$logs/vddtx_cut" TOP_NETLIST="$top_db" PARTITION_NETLIST="$partition_db" \
       scripts/vddtx_cut.sh

@@ -143,15 +143,16 @@ def main():
             f"localparam int PARTITION_MEMORIES = {len(memories)};",
             ""]
 
-    # A full scan for the start of the check, and a monitor on every state output, which
-    # costs the simulator nothing until that output changes.
-    text += ["task automatic report_always_on();"]
+    # A full scan for the start of the check, and a monitor on every state output. A known
+    # value of a flop that has joined needs no call, which keeps the monitors cheap.
+    text += ["task automatic scan_always_on();"]
     labels = [probe[len(DESIGN) + 1:].replace("\\", "").replace(" ", "") for probe in always_on]
     for index, (probe, label) in enumerate(zip(always_on, labels)):
-        text.append(f"  if ($isunknown({probe})) unknown_state({index}, \"{label}\");")
+        text.append(f"  always_on_state({index}, $isunknown({probe}), \"{label}\");")
     text += ["endtask", ""]
     for index, (probe, label) in enumerate(zip(always_on, labels)):
-        text.append(f"always @({probe}) if ($isunknown({probe})) unknown_state({index}, \"{label}\");")
+        text.append(f"always @({probe}) if (monitoring && (!joined[{index}] || $isunknown({probe})))\n"
+                    f"  always_on_state({index}, $isunknown({probe}), \"{label}\");")
     text.append("")
 
     text += ["function automatic bit partition_outputs_unknown();",

@@ -50,30 +50,28 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     # ROOTS AND GAINS
-    # Slots 0 and 1 of each side are loaded. The transmit slots are loaded again after the
-    # cut with new roots, so that a working copy left over from before the cut shows up.
+    # Slots 0 and 1 of each side are loaded. The transmit slots are loaded again with new
+    # roots after each cut, so that a working copy left over from before a cut shows up.
     rng = random.Random(SEED)
     receive = [random_drop(rng), random_drop(rng)]
-    transmit_first = [random_drop(rng), random_drop(rng)]
-    transmit_second = [random_drop(rng), random_drop(rng)]
+    transmit = {name: [random_drop(rng), random_drop(rng)] for name in ("first", "second", "third")}
     gains = random_gains(rng)
 
     receive_copy = model.copy_at(receive, POSITION)
-    expected = {
-        "expect_bypass": model.coefficients(gains, None, receive_copy),
-        "expect_first": model.coefficients(gains, model.copy_at(transmit_first, POSITION), receive_copy),
-        "expect_second": model.coefficients(gains, model.copy_at(transmit_second, POSITION), receive_copy),
-    }
+    expected = {"expect_bypass": model.coefficients(gains, None, receive_copy)}
+    for name, drops in transmit.items():
+        expected[f"expect_{name}"] = model.coefficients(gains, model.copy_at(drops, POSITION), receive_copy)
 
     # FILES
-    for name, drops in (("drops_rx", receive), ("drops_tx_first", transmit_first),
-                        ("drops_tx_second", transmit_second)):
-        write_hex(arguments.out / f"{name}.hex", [word for drop in drops for word in model.pack_drop(drop)], 8)
+    write_hex(arguments.out / "drops_rx.hex", [word for drop in receive for word in model.pack_drop(drop)], 8)
+    for name, drops in transmit.items():
+        write_hex(arguments.out / f"drops_tx_{name}.hex", [word for drop in drops for word in model.pack_drop(drop)], 8)
     write_hex(arguments.out / "gains.hex", [word for tap in gains for word in tap], 16)
     for name, taps in expected.items():
         write_hex(arguments.out / f"{name}.hex", [word for tap in taps for word in tap], 16)
 
-    if expected["expect_first"] == expected["expect_bypass"] or expected["expect_second"] == expected["expect_first"]:
+    sets = list(expected.values())
+    if any(sets[index] == sets[index - 1] for index in range(1, len(sets))):
         sys.exit("gen_vectors: the transmit roots do not change the coefficients")
 
 

@@ -1,4 +1,4 @@
-// Gate-level run of scm that cuts VDD_TX under bypass traffic and powers it up again.
+// Gate-level run of scm that cuts VDD_TX twice and powers it up after each cut.
 `timescale 1ns/1ps
 
 module vddtx_cut_tb;
@@ -14,15 +14,22 @@ module vddtx_cut_tb;
   localparam int  FRAME_SPACING = 16;      // ring_clk cycles from one frame start to the next
   localparam int  ROOTS = 64;
   localparam int  GAIN_LEAD = 4096;        // cycles before the transmit path opens
-  localparam int  WATCH_CYCLES = 2 * TAP_STEPS;  // normal traffic watched before the cut
-  localparam int  CUT_CYCLES = 2 * SWEEP;
-  localparam int  BYPASS_TAPS = 2 * TAPS;  // checked after the cut
-  localparam int  RETURN_TAPS = 2;         // transmit taps checked after the power-up
+  localparam int  WATCH_CYCLES = 2 * TAP_STEPS;  // normal traffic watched before the first cut
+  localparam int  CUTS = 2;
+  localparam int  MIN_OFF_CYCLES = SWEEP / 2;
+  localparam int  BOUNDARY_WINDOW = 16;    // the second cut lands this close after a sweep boundary
+  localparam int  BYPASS_TAPS = TAPS;      // checked from each power-down request to its return
+  localparam int  RETURN_TAPS = 2;         // transmit taps checked after each power-up
   localparam int  RELEASE_DELAY = 8;       // cycles from rail good to releasing the forces
-  localparam int  EDGE_LIMIT = 12 * SWEEP;
+  localparam int  EDGE_LIMIT = 14 * SWEEP;
   localparam int  REPORT_LIMIT = 20;
 
-  // The ring runs at 333 MHz rather than 200 MHz, so that the reload after the cut ends
+  // The rail returns at this cycle of a sweep, so that the reload of the transmit drops
+  // (about 6,600 cycles) is done before the next sweep boundary and the transmit side
+  // starts there.
+  localparam int  RESTORE_STEP = 1024;
+
+  // The ring runs at 333 MHz rather than 200 MHz, so that the reload after a cut ends
   // before the next sweep boundary. The handshake still has a ring_clk cycle to spare at this
   // rate, and every response is checked to be op 2.
   localparam real RING_PERIOD = 3.0;
@@ -39,7 +46,9 @@ module vddtx_cut_tb;
   // Paths of a tap, which select its expected coefficients
   localparam int BYPASS = 0;
   localparam int FIRST = 1;                // transmit root of the first load
-  localparam int SECOND = 2;               // transmit root reloaded after the cut
+  localparam int SECOND = 2;               // transmit root reloaded after the first cut
+  localparam int THIRD = 3;                // transmit root reloaded after the second cut
+  localparam int PATHS = 4;
 
   // CLOCKS
   logic clk = 1'b0;
@@ -108,10 +117,12 @@ module vddtx_cut_tb;
   logic [31:0] drops_rx [2 * ROOTS];
   logic [31:0] drops_tx_first [2 * ROOTS];
   logic [31:0] drops_tx_second [2 * ROOTS];
+  logic [31:0] drops_tx_third [2 * ROOTS];
   logic [63:0] gains [TAPS * WORDS];
   logic [63:0] expect_bypass [TAPS * WORDS];
   logic [63:0] expect_first [TAPS * WORDS];
   logic [63:0] expect_second [TAPS * WORDS];
+  logic [63:0] expect_third [TAPS * WORDS];
   string       work;
   string       vectors;
 
@@ -123,17 +134,20 @@ module vddtx_cut_tb;
     $readmemh({vectors, "/drops_rx.hex"}, drops_rx);
     $readmemh({vectors, "/drops_tx_first.hex"}, drops_tx_first);
     $readmemh({vectors, "/drops_tx_second.hex"}, drops_tx_second);
+    $readmemh({vectors, "/drops_tx_third.hex"}, drops_tx_third);
     $readmemh({vectors, "/gains.hex"}, gains);
     $readmemh({vectors, "/expect_bypass.hex"}, expect_bypass);
     $readmemh({vectors, "/expect_first.hex"}, expect_first);
     $readmemh({vectors, "/expect_second.hex"}, expect_second);
+    $readmemh({vectors, "/expect_third.hex"}, expect_third);
   end
 
   function automatic logic [63:0] expected(int path, logic [9:0] word);
     case (path)
       BYPASS:  return expect_bypass[word];
       FIRST:   return expect_first[word];
-      default: return expect_second[word];
+      SECOND:  return expect_second[word];
+      default: return expect_third[word];
     endcase
   endfunction
 
@@ -141,7 +155,8 @@ module vddtx_cut_tb;
     case (path)
       BYPASS:  return "bypass";
       FIRST:   return "transmit, first roots";
-      default: return "transmit, reloaded roots";
+      SECOND:  return "transmit, roots reloaded after cut 1";
+      default: return "transmit, roots reloaded after cut 2";
     endcase
   endfunction
 
@@ -149,7 +164,7 @@ module vddtx_cut_tb;
   int failures = 0;
   int edge_index = -1;                     // edge 0 is the first to sample rst_n high
   int generation = FIRST;
-  bit cut = 1'b0;
+  int period = 0;                          // 0 before the first power-down request, then the cut number
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -170,57 +185,96 @@ module vddtx_cut_tb;
     $fflush;
   endfunction
 
-  // NETLIST PROBES
-  // The include is generated from the netlists. It holds report_always_on, a monitor on
-  // every always-on flop, partition_outputs_unknown, force_partition and release_partition.
-  `include "probes.svh"
-
   // ALWAYS-ON FLOPS
-  // Some datapath flops take unknown read data in the cycles after a memory was idle, which
-  // the memory models give on purpose. Flops seen unknown in normal traffic before the cut
-  // are listed in a file and left out, and any other flop that is unknown after the cut fails
-  // the run. The watch is kept short, so that it leaves out as few flops as it can.
-  bit    watching = 1'b0;
-  bit    unknown_before [ALWAYS_ON_STATES];
-  bit    unknown_after [ALWAYS_ON_STATES];
+  // Monitoring starts once the first transmit tap has been checked. A flop joins the
+  // monitored set at the first edge from then on at which it holds a known value, and after
+  // that it must never be unknown. Flops that join late are the bypass delay line, which
+  // tx_on traffic never loads and which still holds the unknown gains of the taps read
+  // before the gain stream had written them. A flop fails at most once in each period.
+  bit    monitoring = 1'b0;
+  bit    late = 1'b0;
+  bit    closing = 1'b0;
+  bit    joined [];                      // sized once the probe include is read
+  int    reported_period [];
+  int    joined_late = 0;
+  int    first_late_edge = -1;
+  int    last_late_edge = -1;
+  int    unknown_flops [CUTS + 1];
+  string late_names [$];
   string unknown_names [$];
-  int    unknown_states = 0;
+  string never_names [$];
 
-  function automatic void unknown_state(int index, string name);
-    if (watching && !cut && !unknown_before[index]) begin
-      unknown_before[index] = 1'b1;
-      unknown_names.push_back(name);
-    end else if (cut && !unknown_before[index] && !unknown_after[index]) begin
-      unknown_after[index] = 1'b1;
-      unknown_states++;
+  initial begin
+    for (int index = 0; index <= CUTS; index++) begin
+      unknown_flops[index] = 0;
+    end
+  end
+
+  function automatic void always_on_state(int index, bit unknown, string name);
+    if (closing) begin
+      if (!joined[index]) begin
+        never_names.push_back(name);
+      end
+    end else if (!joined[index]) begin
+      if (!unknown) begin
+        joined[index] = 1'b1;
+        if (late) begin
+          joined_late++;
+          late_names.push_back($sformatf("%0d %s", edge_index, name));
+          if (first_late_edge < 0) begin
+            first_late_edge = edge_index;
+          end
+          last_late_edge = edge_index;
+        end
+      end
+    end else if (unknown && reported_period[index] != period) begin
+      reported_period[index] = period;
+      unknown_flops[period]++;
+      unknown_names.push_back($sformatf("%0d %0d %s", period, edge_index, name));
       fail($sformatf("always-on flop %s is unknown", name));
     end
   endfunction
+
+  // NETLIST PROBES
+  // The include is generated from the netlists. It holds scan_always_on, a monitor on every
+  // always-on flop, partition_outputs_unknown, force_partition and release_partition.
+  `include "probes.svh"
+
+  initial begin
+    joined = new[ALWAYS_ON_STATES];
+    reported_period = new[ALWAYS_ON_STATES];
+    for (int index = 0; index < ALWAYS_ON_STATES; index++) begin
+      reported_period[index] = -1;
+    end
+  end
 
   // TAP PATHS
   // pwr_tx_active changes only at a tap boundary, together with the path of the tap that the
   // reader starts there. Every check runs at the falling edge, once the flops have settled.
   int tap_path [TAPS];
-  bit tap_after_cut [TAPS];
+  int tap_period [TAPS];
 
   always @(negedge clk) begin : record_path
     int step;
     step = edge_index - FIRST_READ_EDGE;
     if (step >= 0 && step % TAP_STEPS == 0) begin
       tap_path[(step / TAP_STEPS) % TAPS] = (pwr_tx_active === 1'b1) ? generation : BYPASS;
-      tap_after_cut[(step / TAP_STEPS) % TAPS] = cut;
+      tap_period[(step / TAP_STEPS) % TAPS] = period;
     end
   end
 
   // COEFFICIENTS
-  int         checked [3];
-  int         bypass_after_cut = 0;
+  int         checked [PATHS];
+  int         bypass_in [CUTS + 1];        // bypass coefficients by the period of their tap
   int         coefficient_count = 0;
   logic [9:0] next_word = '0;              // {tap, index} of the next coefficient
 
   initial begin
-    for (int path = 0; path < 3; path++) begin
+    for (int path = 0; path < PATHS; path++) begin
       checked[path] = 0;
+    end
+    for (int index = 0; index <= CUTS; index++) begin
+      bypass_in[index] = 0;
     end
   end
 
@@ -239,8 +293,8 @@ module vddtx_cut_tb;
                          path_name(path), coef_data, want));
         end
         checked[path]++;
-        if (path == BYPASS && tap_after_cut[coef_tap]) begin
-          bypass_after_cut++;
+        if (path == BYPASS) begin
+          bypass_in[tap_period[coef_tap]]++;
         end
       end
       coefficient_count++;
@@ -350,8 +404,10 @@ module vddtx_cut_tb;
         ring_frame(OP_WRITE, {space, 8'(root)}, drops_rx[root]);
       end else if (generation == FIRST) begin
         ring_frame(OP_WRITE, {space, 8'(root)}, drops_tx_first[root]);
-      end else begin
+      end else if (generation == SECOND) begin
         ring_frame(OP_WRITE, {space, 8'(root)}, drops_tx_second[root]);
+      end else begin
+        ring_frame(OP_WRITE, {space, 8'(root)}, drops_tx_third[root]);
       end
     end
   endtask
@@ -384,39 +440,91 @@ module vddtx_cut_tb;
   end
 
   // END OF RUN
-  int ack_edge = -1;
-  int cut_edge = -1;
-  int return_edge = -1;
+  int request_edge [CUTS];
+  int ack_edge [CUTS];
+  int cut_edge [CUTS];
+  int return_edge [CUTS];
+  int cut_step [CUTS];                     // cycle of the tap (cut 1) or of the sweep (cut 2)
 
-  task automatic finish_run(string reason);
-    int file;
-    if (reason != "") begin
-      fail(reason);
+  initial begin
+    for (int cut = 0; cut < CUTS; cut++) begin
+      request_edge[cut] = -1;
+      ack_edge[cut] = -1;
+      cut_edge[cut] = -1;
+      return_edge[cut] = -1;
+      cut_step[cut] = -1;
     end
-    file = $fopen({work, "/unknown_before_cut.txt"}, "w");
+  end
+
+  // Each list is written by its own loop, because this Icarus fails on a queue passed as
+  // an argument.
+  task automatic write_lists();
+    int file;
+    file = $fopen({work, "/joined_late.txt"}, "w");
+    foreach (late_names[index]) begin
+      $fdisplay(file, "%s", late_names[index]);
+    end
+    $fclose(file);
+    file = $fopen({work, "/unknown_after_joining.txt"}, "w");
     foreach (unknown_names[index]) begin
       $fdisplay(file, "%s", unknown_names[index]);
     end
     $fclose(file);
-    $display("vddtx_cut: %0d always-on flops monitored, %0d partition flops and %0d memories forced",
+    file = $fopen({work, "/never_known.txt"}, "w");
+    foreach (never_names[index]) begin
+      $fdisplay(file, "%s", never_names[index]);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic finish_run(string reason);
+    int never_known;
+    if (reason != "") begin
+      fail(reason);
+    end
+
+    // Flops that never joined
+    closing = 1'b1;
+    scan_always_on();
+    never_known = never_names.size();
+    foreach (never_names[index]) begin
+      if (index < 4) begin
+        fail($sformatf("always-on flop %s was never known while monitored", never_names[index]));
+      end
+    end
+    if (never_known > 4) begin
+      fail($sformatf("%0d more always-on flops were never known", never_known - 4));
+    end
+    write_lists();
+
+    // Counts
+    $display("vddtx_cut: %0d always-on flops, %0d partition flops and %0d memories forced at each cut",
              ALWAYS_ON_STATES, PARTITION_STATES, PARTITION_MEMORIES);
-    $display("vddtx_cut: gains sent from edge %0d to %0d, ack at edge %0d, cut at edge %0d,",
-             gain_start_edge, gain_end_edge, ack_edge, cut_edge);
-    $display("vddtx_cut: transmit path back at edge %0d, end at edge %0d", return_edge, edge_index);
-    $display("vddtx_cut: coefficients checked: %0d bypass (%0d from taps after the cut), %0d first roots, %0d reloaded roots",
-             checked[BYPASS], bypass_after_cut, checked[FIRST], checked[SECOND]);
-    $display("vddtx_cut: %0d always-on flops unknown in normal traffic before the cut, left out (list in %s/unknown_before_cut.txt)",
-             unknown_names.size(), work);
-    $display("vddtx_cut: %0d other always-on flops seen unknown after the cut, %0d ring responses",
-             unknown_states, responses);
-    $display("vddtx_cut: coef_data was unknown for %0d cycles before the first coefficient",
-             data_unknown_cycles);
+    $display("vddtx_cut: gains sent from edge %0d to %0d", gain_start_edge, gain_end_edge);
+    $display("vddtx_cut: cut 1: request at edge %0d, ack at %0d, rail off at %0d (cycle %0d of a tap), transmit path back at %0d",
+             request_edge[0], ack_edge[0], cut_edge[0], cut_step[0], return_edge[0]);
+    $display("vddtx_cut: cut 2: request at edge %0d, ack at %0d, rail off at %0d (cycle %0d of a sweep), transmit path back at %0d",
+             request_edge[1], ack_edge[1], cut_edge[1], cut_step[1], return_edge[1]);
+    $display("vddtx_cut: end at edge %0d", edge_index);
+    $display("vddtx_cut: flops: %0d always-on monitored, %0d joined late, %0d never known",
+             ALWAYS_ON_STATES - never_known, joined_late, never_known);
+    $display("vddtx_cut: late joiners from edge %0d to %0d (list in %s/joined_late.txt)",
+             first_late_edge, last_late_edge, work);
+    $display("vddtx_cut: unknown after joining: %0d before the cuts, %0d in cut 1, %0d in cut 2 (list in %s/unknown_after_joining.txt)",
+             unknown_flops[0], unknown_flops[1], unknown_flops[2], work);
+    $display("vddtx_cut: coefficients: %0d bypass before the cuts, %0d bypass in cut 1, %0d bypass in cut 2",
+             bypass_in[0], bypass_in[1], bypass_in[2]);
+    $display("vddtx_cut: coefficients: %0d first roots, %0d after return 1, %0d after return 2",
+             checked[FIRST], checked[SECOND], checked[THIRD]);
+    $display("vddtx_cut: %0d ring responses, coef_data unknown for %0d cycles before the first coefficient",
+             responses, data_unknown_cycles);
     for (int index = 0; index < OUTPUTS; index++) begin
       if (output_unknown[index] > 0) begin
         $display("vddtx_cut: output %s was unknown at %0d edges, the last at edge %0d",
                  output_name[index], output_unknown[index], output_last[index]);
       end
     end
+
     if (failures == 0) begin
       $display("vddtx_cut: PASS");
     end else begin
@@ -425,13 +533,92 @@ module vddtx_cut_tb;
     $finish;
   endtask
 
+  // POWER CYCLE
+  // The request is raised by the caller. The full power-down sequence runs to the ack, the
+  // rail is cut, and it returns at RESTORE_STEP of a sweep at least MIN_OFF_CYCLES later.
+  function automatic int tap_cycle();
+    return (edge_index - FIRST_READ_EDGE) % TAP_STEPS;
+  endfunction
+
+  function automatic int sweep_cycle();
+    return (edge_index - FIRST_READ_EDGE) % SWEEP;
+  endfunction
+
+  task automatic power_cycle(int cut);
+    int limit;
+
+    // Power-down
+    request_edge[cut] = edge_index;
+    limit = edge_index + 4 * TAP_STEPS;
+    while (pwr_tx_off_ack !== 1'b1 && edge_index < limit) @(negedge clk);
+    if (pwr_tx_off_ack !== 1'b1) begin
+      finish_run($sformatf("pwr_tx_off_ack did not rise for cut %0d", cut + 1));
+    end
+    ack_edge[cut] = edge_index;
+
+    // The first cut waits for the middle of the tap. The second is made at the ack, which
+    // must come within BOUNDARY_WINDOW cycles after the sweep boundary.
+    if (cut == 0) begin
+      while (tap_cycle() != TAP_STEPS / 2) @(negedge clk);
+      cut_step[cut] = tap_cycle();
+    end else begin
+      cut_step[cut] = sweep_cycle();
+      if (cut_step[cut] >= BOUNDARY_WINDOW) begin
+        fail($sformatf("cut %0d came %0d cycles after the sweep boundary", cut + 1, cut_step[cut]));
+      end
+    end
+
+    // Cut
+    force_partition();
+    pwr_tx_rail_good = 1'b0;
+    cut_edge[cut] = edge_index;
+    note($sformatf("VDD_TX cut %0d", cut + 1));
+    #0.1;
+    if (!partition_outputs_unknown()) begin
+      finish_run("the forces did not make every partition output unknown");
+    end
+    while (edge_index < cut_edge[cut] + MIN_OFF_CYCLES || sweep_cycle() != RESTORE_STEP) @(negedge clk);
+    if (!partition_outputs_unknown()) begin
+      fail("a partition output became known while VDD_TX was off");
+    end
+    if (pwr_tx_active !== 1'b0 || pwr_tx_off_ack !== 1'b1) begin
+      fail("pwr_tx_active or pwr_tx_off_ack changed while VDD_TX was off");
+    end
+
+    // Power-up. The forces stay on for the first transmit reset cycles, so that registers
+    // without a reset take unknown values, as they would from a rail that was off.
+    note("rail restored");
+    pwr_tx_rail_good = 1'b1;
+    pwr_tx_off_req = 1'b0;
+    repeat (RELEASE_DELAY) @(negedge clk);
+    release_partition();
+    generation++;
+    load_drops(TX_ROOTS);
+    ring_frame(OP_WRITE, REG_DROP_LOADED, 32'h0000_0030);
+    note("transmit drops reloaded");
+    if (pwr_tx_off_ack !== 1'b0) begin
+      fail("pwr_tx_off_ack stayed high after the request was withdrawn");
+    end
+    limit = edge_index + 3 * SWEEP;
+    while (pwr_tx_active !== 1'b1 && edge_index < limit) @(negedge clk);
+    if (pwr_tx_active !== 1'b1) begin
+      finish_run($sformatf("pwr_tx_active did not rise after power-up %0d", cut + 1));
+    end
+    return_edge[cut] = edge_index;
+    note("pwr_tx_active high again");
+
+    // Coefficients after the return
+    limit = edge_index + (RETURN_TAPS + 3) * TAP_STEPS;
+    while (checked[generation] < RETURN_TAPS * WORDS && edge_index < limit) @(negedge clk);
+    if (checked[generation] < RETURN_TAPS * WORDS) begin
+      finish_run($sformatf("the roots reloaded after cut %0d gave too few coefficients", cut + 1));
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     int limit;
     int boundary;
-    bit power_up;
-
-    power_up = !$test$plusargs("no_power_up");
 
     // Reset
     repeat (RESET_CYCLES) @(negedge clk);
@@ -462,77 +649,32 @@ module vddtx_cut_tb;
       finish_run("no coefficients came through the transmit root");
     end
 
-    // Normal traffic with the transmit path open
-    note("first transmit tap checked, always-on flops watched");
-    watching = 1'b1;
-    report_always_on();
+    // Monitor from here on
+    note("first transmit tap checked, always-on flops monitored");
+    monitoring = 1'b1;
+    scan_always_on();
+    late = 1'b1;
     repeat (WATCH_CYCLES) @(negedge clk);
 
-    // Power-down request
-    note("power-down requested");
+    // Cut 1, requested and made in the middle of a tap
+    while (tap_cycle() != TAP_STEPS / 2) @(negedge clk);
+    period = 1;
     pwr_tx_off_req = 1'b1;
-    limit = edge_index + 4 * TAP_STEPS;
-    while (pwr_tx_off_ack !== 1'b1 && edge_index < limit) @(negedge clk);
-    if (pwr_tx_off_ack !== 1'b1) begin
-      finish_run("pwr_tx_off_ack did not rise");
-    end
-    ack_edge = edge_index;
+    note("power-down 1 requested");
+    power_cycle(0);
 
-    // Cut
-    force_partition();
-    pwr_tx_rail_good = 1'b0;
-    cut = 1'b1;
-    cut_edge = edge_index;
-    note("VDD_TX cut");
-    #0.1;
-    if (!partition_outputs_unknown()) begin
-      finish_run("the forces did not make every partition output unknown");
-    end
-    report_always_on();
-    limit = edge_index + CUT_CYCLES;
-    while (edge_index < limit) @(negedge clk);
-    if (!partition_outputs_unknown()) begin
-      fail("a partition output became known while VDD_TX was off");
-    end
-    if (pwr_tx_active !== 1'b0 || pwr_tx_off_ack !== 1'b1) begin
-      fail("pwr_tx_active or pwr_tx_off_ack changed while VDD_TX was off");
-    end
+    // Cut 2, requested in the middle of tap 31, so that the drain ends just after the sweep
+    // boundary at which the transmit side starts its next build
+    while (sweep_cycle() != SWEEP - TAP_STEPS / 2) @(negedge clk);
+    period = 2;
+    pwr_tx_off_req = 1'b1;
+    note("power-down 2 requested");
+    power_cycle(1);
 
-    if (power_up) begin
-      // Power-up. The forces stay on for the first transmit reset cycles, so that registers
-      // without a reset take unknown values, as they would from a rail that was off.
-      note("two sweeps with VDD_TX off, rail restored");
-      pwr_tx_rail_good = 1'b1;
-      pwr_tx_off_req = 1'b0;
-      repeat (RELEASE_DELAY) @(negedge clk);
-      release_partition();
-      generation = SECOND;
-      load_drops(TX_ROOTS);
-      ring_frame(OP_WRITE, REG_DROP_LOADED, 32'h0000_0030);
-      note("transmit drops reloaded");
-      if (pwr_tx_off_ack !== 1'b0) begin
-        fail("pwr_tx_off_ack stayed high after the request was withdrawn");
+    for (int cut = 1; cut <= CUTS; cut++) begin
+      if (bypass_in[cut] < BYPASS_TAPS * WORDS) begin
+        fail($sformatf("only %0d bypass coefficients from taps read in cut %0d", bypass_in[cut], cut));
       end
-      limit = edge_index + 3 * SWEEP;
-      while (pwr_tx_active !== 1'b1 && edge_index < limit) @(negedge clk);
-      if (pwr_tx_active !== 1'b1) begin
-        finish_run("pwr_tx_active did not rise after the power-up");
-      end
-      return_edge = edge_index;
-      note("pwr_tx_active high again");
-      limit = edge_index + (RETURN_TAPS + 3) * TAP_STEPS;
-      while (checked[SECOND] < RETURN_TAPS * WORDS && edge_index < limit) @(negedge clk);
-      if (checked[SECOND] < RETURN_TAPS * WORDS) begin
-        finish_run("the reloaded transmit roots gave too few coefficients");
-      end
-    end else begin
-      note("two sweeps with VDD_TX off, power-up left out");
-      limit = edge_index + 3 * TAP_STEPS;
-      while (bypass_after_cut < BYPASS_TAPS * WORDS && edge_index < limit) @(negedge clk);
-    end
-
-    if (bypass_after_cut < BYPASS_TAPS * WORDS) begin
-      fail($sformatf("only %0d bypass coefficients from taps read after the cut", bypass_after_cut));
     end
 
     // No error flag may be set
