@@ -174,6 +174,9 @@ define signoff_verdict
 	fi
 endef
 
+.PHONY: signoff
+signoff: signoff-scm_tx signoff-scm
+
 signoff-scm_tx: final-scm_tx
 	@rm -f build/signoff/scm_tx/report.json
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/scm_tx.toml --out build/signoff/scm_tx

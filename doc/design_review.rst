@@ -154,11 +154,9 @@ with 34 ps.
        register is at 293 ps, which leaves 7 ps of the 300 ps for routing, against a routed
        insertion of 534 ps in the first full pass.
      - medium
-     - Derive both budgets from the port net, root, levels, leaf and gate with measured stage
-       delays and an allowance for routing, and state that they bound the latest register.
-       Put a trunk buffer beside the clk pin, so that the port's driver sees a short net.
-     - tree report reports/6_cts.tree of both levels, and signoff clocks (clock latency) on
-       the routed levels
+     - Partly done (4d1a7bc). A BUFx12 now sits at each clock pin and takes the wire to the root;
+       the plan's budgets use measured stage delays, name every stage and bound the mean.
+     - tree reports of runs F6 and T3 (runs/closure.rst)
    * - C2
      - The section gives each level an insertion budget but no limit on the offset between the
        partition's registers and the top's mean, and aligns them once, at SS, in 25 ps steps
@@ -173,12 +171,10 @@ with 34 ps.
        partition passes its 230 ps budget the only correction left is to delay the whole top
        tree. The port reference paragraph also rests on this balance.
      - high
-     - State the allowed offset of the partition's mean from the top's mean at SS and at FF
-       (for example 10 ps) and take it out of the partition's port budgets. Align at both
-       corners with the routed partition's latency of each corner, measure again after each
-       step, and check the offset on the routed top.
-     - flat timing tx_on at SS and FF (reference lines, and hold on the port paths between
-       the levels)
+     - Partly done (4d1a7bc). The partition's latency is written per corner beside its views and
+       the top aligns to the routed partition's SS figure after every step; the plan states
+       the 12 ps window. Alignment at FF is not done.
+     - tree report of run T3 (partition clock pin line), flat timing of T3
    * - C3
      - Copying gates to groups of 16 puts every gate at the leaf and gives one enable up to 34
        copies across an array, but the section budgets no clock gating check. A copy's clock
@@ -187,11 +183,9 @@ with 34 ps.
        six buffers. At the top u_packer.hold_reg reaches its clock_gate_copy_16 with 9.5 ps to
        spare, and 25 of the 408 gate enables have less than 50 ps.
      - high
-     - Give the gating check a budget in the section: the enable must arrive within the period
-       less the gate's lead, the ICG's setup and 28 ps. Build a buffer tree for the enable of
-       every copied gate. Give the partition's hold input a smaller outside share than its
-       other inputs, or duplicate the hold register for each array.
-     - signoff slack (gating checks at SS) of both levels
+     - Done in the plan: the gating check is timed as a setup check with the copy's lead; repair
+       buffers the enables (repair_design after the copies).
+     - signoff slack of runs F6 and T3
    * - C4
      - SRAM taps are balanced to the registers' mean, while the SRAMs have a flat 50 ps hold at
        every corner (typical view only) and hold repair stops at a 5 ps margin. In the trial
@@ -200,10 +194,9 @@ with 34 ps.
        the late-tap rule. The earlier routed top failed on the other half's addr_in[3] by
        2.1 ps. The worst setup slack at any SRAM input is 80 ps.
      - high
-     - Aim every SRAM tap about 20 ps ahead of the mean, which also helps the read paths, and
-       repair hold at SRAM inputs with a 15 ps margin. State the tap's window.
-     - signoff slack (hold at FF on the routed top), and the SRAM clock pin lines of the tree
-       report
+     - Done (4d1a7bc). SRAM taps aim 20 ps ahead of the registers' mean. The hold margin stays at 5
+       ps everywhere.
+     - signoff slack (hold at FF) of run T3, SRAM lines of its tree report
    * - C5
      - The section says that gates and ungated registers are sinks of one tree, each register
        one stage below the last level. The builder makes a separate tree for the ungated
@@ -213,10 +206,10 @@ with 34 ps.
        for OCV between ungated and gated registers, and it sits ahead of u_packer.hold_reg,
        the enable source of C3.
      - high
-     - Put ungated registers in groups of 16 within 20 um behind a BUFx8 leaf at the gates'
-       level, state the depth of both trees, and allow at most two delay buffers in a chain.
-     - signoff clocks (slew at TT), tree report, and the count of delay buffers in the clock
-       tree log
+     - Done (4d1a7bc). Registers outside gates get a BUFx8 for every group of 16 within 20 um, fed
+       from the nearest last-level driver of the same clock; the stage fails if a register
+       changes clock port (seen to fail on a copy that ignored the clock).
+     - signoff clocks (slew at TT) of runs F6 and T3
    * - C6
      - The partition's root buffer sits at its middle (53.5, 34.0), 78 um of wire from its clk
        pin at (98.9, 1.7). The latency file is written with no driver on clk, the partition's
@@ -224,9 +217,9 @@ with 34 ps.
        the pin 4.9 fF, while at the top an ICGx4 drives the whole wire. The alignment at the
        top leaves out that drive, which only flat timing sees.
      - medium
-     - Place a buffer beside the partition's clk pin, so that the pin loads one buffer input,
-       and write the latency with the ICGx4 as the clock's driver.
-     - flat timing reference lines, and the tree report of scm_tx
+     - Partly done. The partition's clk pin now drives one BUFx12 beside it. The latency is still
+       written with no driver on clk.
+     - flat timing of run T3
    * - C7
      - The section states no clock slew limit and no set of pins that it applies to. Sign-off
        holds register clock pins to 60 ps at TT, the requirements ask for a tree built to the
@@ -235,10 +228,9 @@ with 34 ps.
        over at SS (C5, and the root net at 63 to 79 ps), the partition's root input is at
        67 ps, and its leaf buffer inputs show 48 to 52 ps before routing.
      - medium
-     - State 60 ps at every clock tree pin at SS, meet it at the root nets through the fixes of
-       C1 and C6, and keep leaf wires short enough to hold it after routing.
-     - signoff clocks (slew at TT), the stage summary line of clock pins over 60 ps, and the
-       own clock-pin slew check on the final layout
+     - Done in the plan: 60 ps at every clock pin at SS is the stage's target, sign-off's 60 ps at
+       TT on register clock pins the limit.
+     - signoff clocks of runs F6 and T3, stage summaries
    * - C8
      - "Within 30 ps of the mean (5% of the period is 47 ps)" reads as the limit. Sign-off's bar
        is the larger of 5% of the period and 30 ps, so 47 ps for clk, 250 ps for ring_clk and
@@ -246,19 +238,16 @@ with 34 ps.
        level's skew budget, and the top's 50 ps lets one sit 50 ps off. The trial passes at
        14 ps, and the earlier routed top failed at 70 ps.
      - low
-     - Give the bars, and keep 30 ps as the stage's own target to leave margin for routing.
-       Balance every last-level driver that clocks a port register to within 15 ps of the
-       mean.
-     - signoff clocks (port skew at SS, TT and FF), and the port skew lines of
-       reports/6_cts.rpt
+     - Done in the plan: the bars are given, with 30 ps as the stage's own target.
+     - signoff clocks (port skew) of runs F6 and T3
    * - C9
      - The hold-buffer budget of 2,000 over both levels is not derived. The trial clock tree
        stage alone took 1,621 (604 in the partition and 1,017 at the top), which leaves 379 for
        global route, the ECO and any offset between the levels (C2).
      - medium
-     - Derive the budget from the SRAM inputs, the shift paths into SI and the ports between
-       the levels, with the growth from routing, or remove the figure.
-     - clock tree and ECO logs of both levels (hold buffers)
+     - Done in the plan: the budget is derived from the shift paths and SRAM inputs, about one
+       buffer for every three registers.
+     - hold-buffer counts of runs F6 and T3 in runs/README.rst
    * - C10
      - With scan_enable held at 1 on the port, as the shift SDCs do, an OpenROAD session on a
        database passes no clock through the ICGs. On the trial partition 19 of 1,636 registers
@@ -267,23 +256,22 @@ with 34 ps.
        as clocked. The section does not say how hold from Q to SI between gate groups at FF is
        checked on the built tree.
      - medium
-     - State that every own timing session in shift moves the case analysis from the port to
-       the flops' SE pins, as the partition's shift views do, and that the skew budgets hold
-       in shift at FF.
-     - flat timing scan_shift at FF, with the count of clocked registers
+     - Open. The flow's sessions repair hold with scan_enable free, and sign-off's shift run times
+       the gated registers; no own session measures shift hold on the built tree.
+     - signoff slack (scan_shift at FF) of runs F6 and T3
    * - C11
      - ring_clk has no row in the budget table. The trial tree gives 297 registers at a mean of
        113 ps (66 ps at FF) with 20 ps of skew, on a root buffer near its pin.
      - low
-     - Add a row for ring_clk with its insertion, skew and port bar (250 ps).
-     - tree report (ring_clk lines), and signoff clocks (port skew of ring_clk)
+     - Done: the plan's table has a ring_clk row.
+     - tree report of run T3 (ring_clk lines)
    * - C12
      - The farthest register lies 260 um from the pin only with clk at the left end of its
        range (0.62S, 103 um). The section allows up to 0.98S, which puts the gain zone's top
        left corner 327 um away, and the budget has no term for the longer port net.
      - low
-     - Fix clk at the left end of the lower right arm.
-     - floorplan check (pin sides)
+     - Open. The pin order along the bottom edge is unchanged; the plan's budget covers 330 um.
+     - floorplan check
 
 Cases that gave no finding: a group of 16 registers over a 19.3 um span (25 ps of slew at its
 farthest clock pin), the farthest register of the gain zone (u_gain_port.input_data[57]_reg,

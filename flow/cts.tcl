@@ -131,6 +131,8 @@ proc register_ports {} {
 
 set ports_before [register_ports]
 
+# New nets never take the name of a new cell, since a Verilog netlist cannot hold both.
+
 # CLOCK GATES AT THEIR REGISTERS
 # A gate from synthesis clocks up to 535 registers spread over the whole array, and the tree
 # builder then puts four or five levels behind it. Each gate is instead copied once for every
@@ -171,7 +173,7 @@ foreach gate $gates {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     foreach item $group {
@@ -238,7 +240,7 @@ proc buffer_tree {port_name} {
     foreach group [split_groups $level $limit [expr {60 * $::dbu}]] {
       set name ${port_name}_tree_$index
       set buffer [odb::dbInst_create $::block $master $name]
-      set net [odb::dbNet_create $::block $name]
+      set net [odb::dbNet_create $::block ${name}_net]
       [$buffer findITerm Y] connect $net
       foreach item $group {
         [lindex $item 0] connect $net
@@ -335,8 +337,10 @@ foreach name {clk ring_clk} {
 # The builder gives registers outside gates no leaf stage of its own: an H-tree buffer can
 # drive a dozen of them over 40 um, which left 106 ps of slew at a clock pin. Each buffer
 # that drives registers is replaced by a BUFx8 for every group of up to 16 within 20 um, as the
-# gates are copied, unless it drives one such group from within 10 um. A copy is fed from the net ahead of the last-level driver nearest to its group, so that no
-# branch net has to reach across the whole spread.
+# gates are copied, unless it drives one such group from within 10 um. A copy is fed from the
+# net ahead of the last-level driver nearest to its group, so that no branch net has to reach
+# across the whole spread, and each such net takes one copy at most, since a leaf net with
+# five more loads ran 40 ps late.
 proc nearest {drivers xy} {
   set best ""
   foreach driver $drivers {
@@ -354,6 +358,7 @@ set drivers [last_level]
 set driver_ports [lmap driver $drivers {clock_port $driver}]
 set leaf_copies 0
 set emptied {}
+set fed {}
 foreach driver $drivers {
   if {![string match BUF* [[$driver getMaster] getName]]} continue
   set port [clock_port $driver]
@@ -375,8 +380,19 @@ foreach driver $drivers {
     set xy [middle $group]
     set name clock_leaf_copy_$leaf_copies
     set copy [odb::dbInst_create $block $leaf_master $name]
-    [$copy findITerm A] connect [[clock_input [nearest $same_clock $xy]] getNet]
-    set net [odb::dbNet_create $block $name]
+    set free {}
+    foreach other $same_clock {
+      if {![dict exists $fed [[[clock_input $other] getNet] getName]]} {
+        lappend free $other
+      }
+    }
+    if {$free eq ""} {
+      set free $same_clock
+    }
+    set feed [[clock_input [nearest $free $xy]] getNet]
+    dict set fed [$feed getName] 1
+    [$copy findITerm A] connect $feed
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$copy findITerm Y] connect $net
     foreach item $group {
@@ -541,7 +557,7 @@ tree_report $tree_file "tree built"
 # BALANCE
 # The builder balances registers and gates coarsely. Every last-level driver whose registers are
 # clocked early against their clock's mean at SS gets delay buffers ahead of its clock input,
-# about 25 ps each, and every SRAM tap is brought to the mean likewise.
+# about 25 ps each, and every SRAM tap is brought to its aim likewise.
 set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_step 25e-12
 set delay_count 0
@@ -551,7 +567,7 @@ proc delay_input {inst count} {
     set feed [$input getNet]
     set name clock_delay_$::delay_count
     set buffer [odb::dbInst_create $::block $::delay_master $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
@@ -576,21 +592,34 @@ proc arrival_at {iterm corner} {
   return ""
 }
 
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set clock_means {}
-dict for {clock pins} $latencies {
-  set sum 0.0
-  set groups {}
-  dict for {pin corners} $pins {
-    set time [dict get $corners SS]
-    set sum [expr {$sum + $time}]
-    set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-    dict lappend groups $driver $time
+# Each clock's mean at SS and how early each last-level driver's registers are against it.
+proc driver_offsets {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sum 0.0
+    set groups {}
+    dict for {pin corners} $pins {
+      set time [dict get $corners SS]
+      set sum [expr {$sum + $time}]
+      set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      dict lappend groups $driver $time
+    }
+    set mean [expr {$sum / [dict size $pins]}]
+    set early {}
+    dict for {driver times} $groups {
+      dict set early $driver [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    dict set found $clock [list $mean $early]
   }
-  set mean [expr {$sum / [dict size $pins]}]
-  dict set clock_means $clock $mean
-  dict for {driver times} $groups {
-    set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  return $found
+}
+
+# Late drivers are left as they are: feeding them one level up loaded the H-tree's nets and
+# made the rest later.
+set clock_means {}
+dict for {clock offsets} [driver_offsets] {
+  dict set clock_means $clock [lindex $offsets 0]
+  dict for {driver early} [lindex $offsets 1] {
     set count [steps_for $early]
     if {$count > 0} {
       delay_input $driver $count
@@ -660,7 +689,7 @@ if {$design eq "scm"} {
     for {set step 0} {$step < $count} {incr step} {
       set name clock_delay_$delay_count
       set buffer [odb::dbInst_create $block $delay_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_clock]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $root
       [$buffer findITerm Y] connect $net
