@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # GROUPS BY LOCATION
-# Items are {object x y}. A set with more items than the limit, or wider plus taller than the
+# Items are {object x y name}. A set with more items than the limit, or wider plus taller than the
 # span, is cut across its longer side into halves that take their share of the groups needed.
 proc split_groups {items limit span} {
   set xs [lmap item $items {lindex $item 1}]
@@ -56,15 +56,16 @@ proc split_groups {items limit span} {
   }
   set count [expr {max($count, 2)}]
   set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis [lsort -index 0 $items]]
+  set sorted [lsort -integer -index $axis [lsort -index 3 $items]]
   set cut [expr {round(double([llength $items]) * ($count / 2) / $count)}]
   return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
     [split_groups [lrange $sorted $cut end] $limit $span]]
 }
 
+# The pin's name goes last, so that ties sort the same way in every run.
 proc located {iterm} {
   lassign [$iterm getAvgXY] found x y
-  return [list $iterm [expr {round($x)}] [expr {round($y)}]]
+  return [list $iterm [expr {round($x)}] [expr {round($y)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 proc middle {items} {
@@ -247,7 +248,7 @@ proc buffer_tree {port_name} {
       }
       set xy [middle $group]
       place_at $buffer $xy
-      lappend next [list [$buffer findITerm A] {*}$xy]
+      lappend next [list [$buffer findITerm A] {*}$xy $name/A]
       incr index
     }
     set level $next
@@ -614,8 +615,61 @@ proc driver_offsets {} {
   return $found
 }
 
-# Late drivers are left as they are: feeding them one level up loaded the H-tree's nets and
-# made the rest later.
+# LATE BRANCHES
+# Where a branch of the H-tree runs late as a whole (its registers more than 25 ps after the
+# mean), its highest late buffer is fed one level further up. Feeding each late leaf up
+# instead loaded the H-tree's nets and made the rest later.
+proc below {net times} {
+  set found {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $times [$inst getName]]} {
+      lappend found [dict get $times [$inst getName]]
+    } elseif {[string match BUF* $master]} {
+      lappend found {*}[below [[$inst findITerm Y] getNet] $times]
+    } elseif {[string match ICG* $master]} {
+      lappend found {*}[below [[$inst findITerm GCLK] getNet] $times]
+    }
+  }
+  return $found
+}
+
+proc raise_late {net times mean} {
+  set raised 0
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set found [below $output $times]
+    if {$found eq ""} continue
+    set late [expr {[tcl::mathop::+ {*}$found] / [llength $found] - $mean}]
+    set feed_driver [$net getFirstOutput]
+    if {$late > 25e-12 && $feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect [[[$feed_driver getInst] findITerm A] getNet]
+      incr raised
+    } else {
+      incr raised [raise_late $output $times $mean]
+    }
+  }
+  return $raised
+}
+
+set raised 0
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set times {}
+  set sum 0.0
+  dict for {pin corners} $pins {
+    dict set times [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners SS]
+    set sum [expr {$sum + [dict get $corners SS]}]
+  }
+  set root [[$block findBTerm $clock] getNet]
+  incr raised [raise_late $root $times [expr {$sum / [dict size $pins]}]]
+}
+estimate_parasitics -placement
+puts "cts: $raised late branches fed one level up"
+
 set clock_means {}
 dict for {clock offsets} [driver_offsets] {
   dict set clock_means $clock [lindex $offsets 0]
