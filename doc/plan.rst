@@ -423,9 +423,9 @@ Trunk and levels. The builder puts an H-tree of BUFx12 across the level's area, 
 BUFx8 taking up to three gates within 20 um. Each clock pin gets a BUFx12 beside it, because
 the builder's root buffer sits at the middle of the sinks, up to 100 um away, and the port's
 driver gave that wire 95 ps of slew. Registers outside gates get a BUFx8 leaf for every group
-of 16 within 20 um, fed from the net ahead of the nearest last-level driver of the same clock,
-since the builder drove some of them straight from an H-tree buffer 50 um away (106 ps of
-slew). The stage fails if any register ends on another clock port than before the tree.
+of 16 within 20 um, fed from the net ahead of the nearest last-level driver of the same clock
+(one leaf a net), since the builder drove some of them straight from an H-tree buffer 50 um
+away (106 ps of slew). The stage fails if any register ends on another clock port than before the tree.
 
 SRAMs. The SRAMs' clock pins (25 fF each) are taken off the tree before it is built, and each
 gets a BUFx12 at its pin fed from the net ahead of the nearest last-level driver. Its aim is
@@ -434,7 +434,9 @@ inputs had about 80 ps of setup to spare.
 
 Balance. After the tree, every last-level driver whose registers are early against their
 clock's mean at SS gets delay buffers (BUFx12, about 25 ps each) ahead of it, and so does
-every SRAM tap. A late tap is first fed one level further up. The steps leave groups within
+every SRAM tap. A late tap is first fed one level further up, and so is the highest buffer of
+any H-tree branch whose registers run more than 25 ps late as a whole. Late leaves are not
+moved one by one, since that loads the H-tree's nets and makes the rest later. The steps leave groups within
 about 12 ps of the aim. At the top, the partition's registers sit the partition's own
 insertion below its clk pin, which the abstract stage writes beside the timing views. The
 transmit clock gate is fed as far up the tree as needed for the partition's pin to lead the

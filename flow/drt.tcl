@@ -14,6 +14,26 @@ if {![grt::have_routes]} {
 # route to look at.
 set drc_file $::env(BUILD)/reports/8_route_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
+
+# A marker left by the router is cleared by routing its nets again with the rest in place. At
+# the top one M2 wire ended 13 nm from the notch's obstruction.
+proc marked_nets {path} {
+  set source [open $path]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $source]]]
+  close $source
+  return [lmap name $names {string range $name 4 end}]
+}
+set marked [marked_nets $drc_file]
+if {$marked ne ""} {
+  puts "drt: routing again [llength $marked] nets with markers: $marked"
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_file -verbose 1
+}
 write_db $::env(BUILD)/8_route.odb
 save_picture $::env(BUILD)/reports/8_route.png -display_option {Nets/Power false} -display_option {Nets/Ground false}
 

@@ -157,10 +157,11 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Setup first with the mode's case analysis, then hold with scan_enable free, as in the earlier
-# stages. Small margins keep the patch small.
+# stages. Small margins keep the patch small. The setup margin covers the reroute below, which
+# left one partition path 0.5 ps short with a margin of 2 ps.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 2
+repair_timing -setup -setup_margin 5
 release_scan
 repair_timing -hold -hold_margin 5
 read_sdc $sdc_file

@@ -77,6 +77,54 @@ bench, for the reasons below, so each stays listed.
        alone (the corner-turn buffer writes by its tag line). Assertions are not part of the
        mutant runs.
 
+After the RTL change
+-------------------
+
+The change of 4e74a63 (steps to the partition only for transmit taps) was followed by the
+bench, coverage and mutant groups at both levels (``signoff run ... --only
+lock,design,bench,coverage,mutants``). Every group passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines and branches
+     - mutants, all and control
+   * - scm
+     - 16 of 16
+     - 99.1%, 99.0%
+     - 27 of 30 (bar 26), 14 of 20 (bar 14)
+   * - scm_tx
+     - 15 of 15
+     - 98.6%, 99.0%
+     - 28 of 30, 19 of 20
+
+The survivors at the top are those above under new numbers (21 is the transmit clock gate's
+enable, 25 and 96 the receive array's hold replay, 92, 94 and 97 as above, 102 and 111 the
+transmit array's valid chain), and one new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the ports do not show it
+   * - 22
+     - ``tx_valid && transmit_tap`` stuck at 1 in the partition's step valid
+     - The partition then computes words in bypass taps too, as before the change. The
+       clamp register takes them, but the tag line never writes them to the corner-turn
+       buffer, so no coefficient changes. Only a four-state run sees the unknown word that
+       this takes after a power-up: the VDD_TX-cut netlist simulation (scripts/vddtx_cut.sh)
+       fails on the netlists before the change with 64 unknown flops of
+       u_tx_clamps.product_word, and passes after it. The assertion in scm.sv that checks
+       product_valid against the tag line also fails on it in every bench run, but mutant
+       runs leave assertions out.
+
+The partition's own mutant run leaves survivors 6 (left_high select in the root array), 23
+(a constant bit in the e_valid logic) and 106 (d_valid's reset value); these were not
+analysed in this pass and stay listed as open.
+
 Weaknesses found
 ----------------
 
