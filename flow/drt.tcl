@@ -1,10 +1,12 @@
-set stage_input $::env(BUILD)/7_grt.odb
+# DRT_REPAIR is set for the second session below, which starts from the routed database.
+set repair [info exists ::env(DRT_REPAIR)]
+set stage_input $::env(BUILD)/[expr {$repair ? "8_route.odb" : "7_grt.odb"}]
 source flow/platform.tcl
 
 set block [ord::get_db_block]
 file mkdir $::env(BUILD)/reports
 
-if {![grt::have_routes]} {
+if {!$repair && ![grt::have_routes]} {
   error "drt: $stage_input holds no global route"
 }
 
@@ -13,20 +15,28 @@ if {![grt::have_routes]} {
 # M8 and M9. The database is written at once, so that a failed check below still leaves the
 # route to look at.
 set drc_file $::env(BUILD)/reports/8_route_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
-
-# A marker left by the router is cleared by routing its nets again with the rest in place. At
-# the top one M2 wire ended 13 nm from the notch's obstruction.
 proc marked_nets {path} {
   set source [open $path]
   set names [lsort -unique [regexp -all -inline {net:\S+} [read $source]]]
   close $source
   return [lmap name $names {string range $name 4 end}]
 }
-set marked [marked_nets $drc_file]
-if {$marked ne ""} {
-  puts "drt: routing again [llength $marked] nets with markers: $marked"
-  foreach name $marked {
+
+# A marker left by the router is cleared by routing its nets again with the rest in place, in a
+# new session on the routed database: at the top one M2 wire ended 13 nm from the notch's
+# obstruction, and a second pass in the same session put it back exactly there.
+if {!$repair} {
+  detailed_route -output_drc $drc_file -verbose 1
+  set marked [marked_nets $drc_file]
+  if {$marked ne ""} {
+    write_db $::env(BUILD)/8_route.odb
+    puts "drt: routing again [llength $marked] nets with markers in a new session: $marked"
+    set ::env(DRT_REPAIR) 1
+    exec openroad -threads $::env(THREADS) -no_init -exit flow/drt.tcl >@ stdout 2>@ stderr
+    exit
+  }
+} else {
+  foreach name [marked_nets $drc_file] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
