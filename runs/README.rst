@@ -159,6 +159,36 @@ the partition rectangle or over the L.
      - 0
      - 0 beyond stock
      - 4,275 um2, 52.1% of the L placed, 55.8% final
+   * - F6
+     - 4e74a63
+     - scm_tx
+     - GDS and signoff run (new tree)
+     - +7.1
+     - 0
+     - +4.3 (FF)
+     - 0
+     - not judged
+     - signoff run failed on its netlist (new nets named as new cells)
+   * - F7
+     - 4e74a63
+     - scm_tx
+     - GDS (names fixed, tree repeatable)
+     - -0.5 (ECO)
+     - -0.5
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 2,673 um2
+   * - F8
+     - 4e74a63
+     - scm_tx
+     - GDS, signoff run and own checks: SIGNOFF PASS
+     - +5.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 2,673 um2
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
