@@ -1,4 +1,6 @@
-set stage_input $::env(BUILD)/8_route.odb
+# ECO_REPAIR is set for the second session below, which starts from the rerouted database.
+set repair [info exists ::env(ECO_REPAIR)]
+set stage_input $::env(BUILD)/[expr {$repair ? "9_eco.odb" : "8_route.odb"}]
 
 # TWO CORNERS
 # As in the clock tree stage: SS for setup, FF for hold, typical macro views in both.
@@ -104,7 +106,52 @@ proc report_paths {path} {
   tee -file $path -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
 
+proc marked_nets {path} {
+  set source [open $path]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $source]]]
+  close $source
+  return [lmap name $names {string range $name 4 end}]
+}
+
+proc marker_count {path} {
+  set source [open $path]
+  set count [llength [regexp -all -inline -line {^\s*violation type:} [read $source]]]
+  close $source
+  return $count
+}
+
+proc write_result {} {
+  write_db $::env(BUILD)/9_eco.odb
+  extract_both_corners $::env(BUILD)/9_eco.spef
+  report_stage $::summary "after the patch"
+  puts "eco: violations after the patch: [violations]"
+  report_paths $::env(BUILD)/reports/9_eco.rpt
+}
+
+# SECOND SESSION
+# The nets at the reroute's markers are routed again with the rest in place, as in the detailed
+# route stage.
 set summary $::env(BUILD)/reports/9_eco.summary
+set drc_file $::env(BUILD)/reports/9_eco_drc.rpt
+if {$repair} {
+  foreach name [marked_nets $drc_file] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_file -verbose 1
+  if {![design_is_routed]} {
+    error "eco: some nets are not routed"
+  }
+  set drc_count [marker_count $drc_file]
+  if {$drc_count > 0} {
+    error "eco: $drc_count violations left after the second route, see $drc_file"
+  }
+  write_result
+  exit
+}
+
 file delete $summary
 extract_both_corners $::env(BUILD)/8_route.spef
 report_stage $summary "routed"
@@ -216,24 +263,21 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set drc_file $::env(BUILD)/reports/9_eco_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
-set source [open $drc_file]
-set drc_count [llength [regexp -all -inline -line {^\s*violation type:} [read $source]]]
-close $source
-if {$drc_count > 0} {
-  error "eco: $drc_count violations left after detailed route, see $drc_file"
-}
 
 # RESULT
 # The database is written ahead of extraction, which drops the router's patches (the first top
-# written after it broke min-area and corner spacing in some 20,000 places).
-write_db $::env(BUILD)/9_eco.odb
-extract_both_corners $::env(BUILD)/9_eco.spef
-report_stage $summary "after the patch"
-puts "eco: violations after the patch: [violations]"
-
-report_paths $::env(BUILD)/reports/9_eco.rpt
+# written after it broke min-area and corner spacing in some 20,000 places). At the top the
+# reroute put one M2 wire 13 nm from the notch's obstruction again, so its nets are routed once
+# more in a new session.
+if {[marker_count $drc_file] > 0} {
+  write_db $::env(BUILD)/9_eco.odb
+  puts "eco: routing again the nets at [marker_count $drc_file] markers in a new session: [marked_nets $drc_file]"
+  set ::env(ECO_REPAIR) 1
+  exec openroad -threads $::env(THREADS) -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+  exit
+}
+write_result
