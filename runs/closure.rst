@@ -78,9 +78,10 @@ multiplier path at -0.5 ps after the final reroute, against a setup margin of 2 
 repair; the margin is now 5 ps (967fa42). F8 is the partition routed with that margin, and
 ``signoff run signoff/scm_tx.toml --record`` followed by ``scripts/own_checks.sh scm_tx`` (the
 two halves of ``make signoff-scm_tx``) gave SIGNOFF PASS with 27 checks and every own check
-passed. The detailed-route stage changed once more after F8 (8b2cf53), only in the path taken
-when the router leaves a marker, which the partition's route never does (0 markers), so F8
-stands for the committed flow; the stage's hash changed, and make will route it again.
+passed. The detailed-route and ECO stages changed after F8 (8b2cf53 and the ECO commit after
+it), only in the path taken when the router leaves a marker, which the partition's routes never
+do (0 markers in both), so F8 stands for the committed flow; the stages' hashes changed, and
+make will route the partition again.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,49 @@ stands for the committed flow; the stage's hash changed, and make will route it 
 The routed partition's registers sit at 190 ps at SS (115 ps at FF), and its SRAM taps 22 to
 31 ps ahead of them (aim 20 ps). Its tree has 78 buffers, six of them delay buffers, and 155
 clock gates.
+
+T3: the top with the new tree
+-----------------------------
+
+T3 is the top at RTL 4e74a63, built through make (flow at d4158d0) against the partition's
+views. Those came from F7, and F8 wrote the same files byte for byte (the top's floorplan
+hash, which covers them, still matches), so T3 stands on F8. Its routed tree, from
+scripts/tree_report.sh on the final database with its own extraction, and T2's for
+comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - T2 (builder's tree)
+     - T3 (new tree)
+   * - mean clock arrival at the top's registers, SS
+     - 534 ps
+     - 261 ps
+   * - skew over all the top's registers, SS / FF
+     - 171 ps / not recorded
+     - 44.7 ps / 33.9 ps
+   * - ring_clk mean and skew, SS
+     - 130 ps / not recorded
+     - 126 ps / 30.4 ps
+   * - partition clock pin, SS
+     - not recorded
+     - 77 ps (its registers 190 ps below it)
+   * - SRAM clock pins, SS
+     - one tap 42 ps ahead of its leaf
+     - 233 to 251 ps (10 to 28 ps ahead of the mean)
+   * - hold buffers, top and partition
+     - 6,662 at the tree stage alone, cap raised to 40%
+     - 984 and 408 (1,392), default cap
+   * - clock buffers and gates
+     - not recorded
+     - 258 buffers (38 of them delay buffers), 394 gates
+
+The tree stage's report (build/scm/reports/6_cts.tree) gave 283 ps and 46 ps with placement
+parasitics, and the partition's pin was fed through one delay buffer to lead the top's mean by
+its 184.7 ps.
+
+Detailed route left one marker on net _01404_, an M2 wire 13 nm from the notch's obstruction
+at (99.0, 151.8). A second pass in the same session put the wire back in the same place; a
+new session on the routed database with that net's wire removed cleared it (8b2cf53). The
+ECO's full reroute put it back once more, and the ECO now ends the same way (d4158d0).
