@@ -695,4 +695,4 @@ or a failing test, and is listed here with it.
        u_tx_clamps.product_word took word 31 of the last bypass tap, which the partition had
        computed from a working copy half not written since the transmit reset.
      - rtl/scm.sv, doc/plan.rst
-     - this change
+     - 4e74a63

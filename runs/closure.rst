@@ -166,3 +166,104 @@ Detailed route left one marker on net _01404_, an M2 wire 13 nm from the notch's
 at (99.0, 151.8). A second pass in the same session put the wire back in the same place; a
 new session on the routed database with that net's wire removed cleared it (8b2cf53). The
 ECO's full reroute put it back once more, and the ECO now ends the same way (d4158d0).
+
+T3's ``signoff run signoff/scm.toml --record`` gave SIGNOFF FAIL with 28 checks passed and
+slack alone failing:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed, 86 s
+           fail setup/tx_on/SS: -0.003693 ns (at least 0), u_rx.u_array.right_element[0][1]_reg/QN
+           to u_rx.u_array.g_column[0].u_mac.byte_product[1][66]_reg/D; 2 of 8511 endpoints miss,
+           by 0.007137 ns in all
+   PASS  clocks       24 of 24 items passed, 198 s
+   PASS  electrical   19 of 19 items passed, 85 s
+
+The launching register sits behind a leaf that runs 25 ps after the mean (the path's launch
+clock reaches it at 287 ps, its capture at 239 ps), and its output drives a BUFx6f with 56
+multiplier inputs (58 fF, 98 ps of slew). The routed top had +13.0 ps before the ECO; the
+ECO's hold repair and full reroute ended at -3.7 ps. The two endpoints are listed in
+signoff/pending. The fix is a scripted ECO on the routed top that splits that net or moves
+the launching group's gate one level up, and it has not been run.
+
+Class 2: hold at the SRAMs
+--------------------------
+
+T2 failed hold by 2.1 ps at the corner-turn SRAM's addr_in[3], behind a tap that was fed from
+the nearest ungated leaf. The SRAM taps now aim 20 ps ahead of the registers' mean, from the
+net ahead of the nearest last-level driver (doc/plan.rst, "Clock tree"). In T3 the twelve SRAM
+clock pins sit 10 to 28 ps ahead of the mean at SS, and hold passes in every mode and corner
+(worst +3.9 ps at FF). Setup out of the SRAMs is not among the failing paths; the two setup
+misses are register to register.
+
+Class 3: scan_enable and scan_mode
+----------------------------------
+
+The tree stage now builds a buffer tree below each of the two ports' buffers: leaves of up to
+16 pins, then branches of up to 8 buffers, each group within a 60 um span. At the top
+scan_enable drives 4,081 pins through 321 buffers in five levels, and the partition's 1,781
+pins through 130. T2's two SE pins at 336 ps are gone: electrical passes at both levels (19 of
+19 at the top).
+
+Class 4: the VDD_TX cut after power-up
+--------------------------------------
+
+The clamp register took the partition's first words after a power-up, computed from a working
+copy half that the simulation still held unknown, because the top issued steps to the
+partition in bypass taps too. The top now raises the partition's step valid only for transmit
+taps (4e74a63, doc/plan.rst "RTL freeze"). The bench, coverage and mutants were rerun at both
+levels (runs/function.rst). The simulation itself was extended: it cuts twice (in mid-tap and
+9 cycles after a sweep boundary), powers up after each, and monitors every always-on flop from
+its first known value, the 512 flops of the bypass line included.
+
+Class 5: flat timing
+--------------------
+
+The flat run now takes the top's own reference register, found on the top alone, so that the
+port budgets mean the same in both runs (doc/plan.rst, "Clock tree", port reference), and it
+counts every violating endpoint by mode, corner and group. On T2's databases the coef_ready
+hold path went from -7.7 ps to +7.2 ps. On T3 and F8 the flat run fails only on the top's two
+setup endpoints (-3.7 ps); hold passes everywhere, the worst +1.0 ps at scan_shift FF. In
+scan_shift the reference comes from 106 registers only, because an OpenSTA session with
+scan_enable held passes no clock through the gates (review finding C10).
+
+Machine time
+------------
+
+The top's stages before its GDS now hash the partition's views by content (LEF, the six
+Liberty views and their latency files). F8 rewrote the partition's database, but its views
+came out byte for byte as F7's, and the top's floorplan hash still matched, so the top was not
+rebuilt. The tree was judged at the tree stage and at global route before every routed run.
+Three full routes were lost to faults found only later (the cell-named nets of F6, the
+partition's -0.5 ps ECO path of F7, and the marker at the notch edge, which cost the top two
+detailed routes and one ECO).
+
+Own checks on T3
+----------------
+
+scripts/own_checks.sh ran in two parts beside the signoff run (``ONLY=vddtx_cut,clamps,slvt,
+utilization`` into build/checks_early while signoff ran, ``ONLY=ir_total,flat_timing`` into
+build/checks_late after it), so each part's own verdict reads FAIL for the checks it left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clamps
+     - PASS, 74 outputs of u_tx, each through its own AND2 clamp outside the partition
+   * - IR total
+     - PASS, worst VSS 1.677% at 1.25 times the workload, both levels added (limit 3%)
+   * - utilization
+     - PASS, 52.2% of the L placed (limit 54%), 54.6% at the final layout
+   * - SLVT share
+     - PASS, 0.34% of 45,653 cells over both levels
+   * - VDD_TX cut
+     - PASS in 1,099 s: 3,685 always-on flops monitored (512 joined at their first load), no
+       unknown before, during or after either cut; 2,912 and 3,072 bypass coefficients during
+       the cuts, 1,024 and 83 transmit coefficients after the returns
+   * - flat timing
+     - FAIL, setup -3.7 ps on the top's two endpoints at tx_on and tx_off SS; hold passes
+       (worst +1.0 ps, scan_shift FF)
+   * - clock-pin slew
+     - not applicable, no SDC sets ``set_max_transition -clock_path``

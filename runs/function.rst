@@ -78,7 +78,7 @@ bench, for the reasons below, so each stays listed.
        mutant runs.
 
 After the RTL change
--------------------
+--------------------
 
 The change of 4e74a63 (steps to the partition only for transmit taps) was followed by the
 bench, coverage and mutant groups at both levels (``signoff run ... --only

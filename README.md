@@ -7,17 +7,18 @@ convolution engine. The transmit side sits in its own switched supply, VDD_TX, a
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
 at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
 
-**Status: the partition is signed off, the top is not.** The RTL is frozen at ade28ac and the
-outline is fixed at a 165 um square bounding box (doc/plan.rst, "Floorplan" and "RTL freeze").
-scm_tx passes `make signoff-scm_tx`: SIGNOFF PASS and every own check. The top's first whole
-run failed rtl, routing, drc, lvs and record, all fixed in ade28ac. Its second whole run, at
-the frozen RTL (T2), passes those and fails only closure items: one hold endpoint at -2.1 ps,
-port skew on seven port registers and one clock pin 0.09 ps over the slew limit, and two scan
-enable pins over the slew limit (runs/fullpass-scm.rst). Each is listed in signoff/pending, and
-with that list those three checks read OPEN (`signoff run --only slack,clocks,electrical`; the
-whole run has not been repeated). What stays open is also under "Open" below.
+**Status: the partition is signed off, the top is not.** The RTL was frozen at ade28ac and
+changed once after the freeze (4e74a63), because the VDD_TX-cut simulation failed after
+power-up (doc/plan.rst, "RTL freeze"). The outline is fixed at a 165 um square bounding box.
+The clock tree was redesigned after the first full pass (doc/plan.rst, "Clock tree"; the
+closure runs are in runs/closure.rst). The partition's run F8 gives SIGNOFF PASS with every
+own check passed. The top's run T3 gives SIGNOFF FAIL on one check alone: setup misses by
+3.7 ps at two endpoints in tx_on and tx_off at SS, which signoff/pending lists. Every other
+check passes, clocks and electrical included. T3's own checks are given below. Both runs were
+made from the build in /var/cache at flow d4158d0 (partition: flow 967fa42, see
+runs/closure.rst); a whole `make signoff` from a clean checkout has not been run on this flow.
 
-![routed top, run T2](runs/scm_final.png)
+![routed top, run T3](runs/scm_final.png)
 
 The routed top: the transmit partition scm_tx at the bottom left, the four gain banks above
 it, the receive root store, working copies and corner-turn buffer around the inner corner, and
@@ -25,52 +26,54 @@ the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-Figures come from the run named beside each (runs/README.rst). F5 is the partition's fifth
-whole run (flow at e982371, repeated on the rebuilt GDS of ade28ac with the same figures); T2
-is the top's second whole run with the own checks (RTL and flow at ade28ac).
+Figures come from the run named beside each (runs/README.rst). F8 is the partition's eighth
+whole run and T3 the top's third, both at RTL 4e74a63 with the new clock tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) | scm_tx +19.4 ps setup at SS; scm +6.3 ps; flat +6.3 ps | F5, T2 |
-| hold | 8 ps uncertainty, SS and FF | scm_tx +8.7 ps at FF; scm -2.1 ps at one endpoint; flat -7.7 ps on one port path | F5, T2 |
-| ring clock | 5 ns | met in every mode | T2 |
-| clock skew at port registers | 47 ps | scm_tx 35 ps; scm 70 ps at SS on 7 of 165 | F5, T2 |
-| clock pin slew | 60 ps at TT | scm_tx 20.8 ps; scm 60.09 ps at one pin | F5, T2 |
-| tap period x columns | at most 512 cycles | 256 x 2 = 512 | T2 |
-| tap latency above two tap periods | at most 24 cycles | 18 | T2 |
-| SLVT share | at most 32% of cells | 2.13% over both levels | T2 |
-| utilization over the L | 54% | 52.1% placed, 55.8% at the final layout | T2 |
-| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | T2 |
-| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.25%; added 1.68% | F5, T2 |
-| coverage, mutants | 90% lines and branches | 99.1%, 99.0%; mutants pass at both levels | T2 |
-| sign-off | SIGNOFF PASS at both levels | scm_tx PASS; scm FAIL on slack, clocks and electrical, which read OPEN with the pending list | F5, T2 |
+| core clock | 941 ps (1.0625 GHz) | scm_tx +5.0 ps setup at SS; scm -3.7 ps at 2 of 8,511 endpoints | F8, T3 |
+| hold | 8 ps uncertainty, SS and FF | scm_tx +4.0 ps at FF; scm +3.9 ps | F8, T3 |
+| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,392 hold buffers over both levels at the default cap | F8, T3 |
+| clock skew at port registers | 47 ps | scm_tx 10.4 ps; scm 19.3 ps | F8, T3 |
+| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | F8, T3 |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | T3 |
+| tap latency above two tap periods | at most 24 cycles | 18 | T3 |
+| SLVT share | at most 32% of cells | 0.34% over both levels | T3 |
+| utilization over the L | 54% | 52.2% placed, 54.6% at the final layout | T3 |
+| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | T3 |
+| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% (VSS) | F8, T3 |
+| power | | scm 86.8 mW, scm_tx 23.5 mW | F8, T3 |
+| coverage, mutants | 90% lines and branches | 99.1%, 99.0%; mutants 27 of 30 and 14 of 20 at the top, 28 of 30 and 19 of 20 at the partition | T3, F8 |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes on the routed netlists: 3,685 always-on flops monitored (512 from their first load), two cuts, 5,984 bypass coefficients during the cuts and 1,107 after the returns | T3 |
+| sign-off | SIGNOFF PASS at both levels | scm_tx PASS; scm FAIL on slack alone | F8, T3 |
 
 ## Open
 
-- The top is not signed off. T2's failing items are listed in signoff/pending with their
-  causes: hold at the corner-turn SRAM's address (-2.1 ps), port skew behind one clock gate
-  (70 ps against 47 ps), one clock pin at 60.09 ps, and two clock gates' SE pins at 336 ps
-  against 320 ps. A second ECO pass and a change to the top's tree are the next steps.
-- Flat timing (own check) fails hold by 7.7 ps on the input coef_ready, because the flat run
-  sets the port's delay from the mean clock arrival of both levels' registers; the top's own
-  run passes that path. The flat run reports one path per group, so other flat misses may
-  lie behind it.
-- The VDD_TX-cut simulation (own check) fails after power-up: u_tx_clamps.product_word takes
-  the partition's first products for 8 cycles while the simulation still holds its working
-  copies unknown. They never reach the corner turn, and every coefficient checked matches.
-  A fix needs an RTL change after the freeze (runs/fullpass-scm.rst).
-- The top's clock tree is 534 ps deep at SS with 171 ps of skew, because it is balanced to
-  the partition's internal insertion delay; hold repair needed about 6,700 buffers.
-- Every top stage hashes the partition's whole stage chain, so a change to a shared flow
-  script reruns the top from its floorplan even when the partition's views come out the same.
-- The partition's timing views and the top's use typical SRAM views with a doubled derate, so
-  paths through the memories are estimates.
+- The top is not signed off: setup at SS misses by 3.7 ps at two multiplier endpoints of the
+  receive array in tx_on and tx_off. The launching register's leaf runs 25 ps after the mean,
+  and a BUFx6f drives 56 multiplier inputs (58 fF). The routed top had +13 ps before the ECO,
+  whose full reroute lost it. A scripted ECO on the routed top (split that net, or pull the
+  late leaf in) is the next step.
+- Own checks on T3 (scripts/own_checks.sh, run in two parts with ONLY beside the signoff run,
+  build/checks_early and build/checks_late): clamps, IR total, utilization, SLVT share and
+  the VDD_TX cut pass; clock-pin slew is not applicable (no SDC sets a clock-path transition
+  limit); flat timing fails on the same two setup endpoints (-3.7 ps) and passes hold in
+  every mode and corner. It is listed in signoff/pending.
+- A clean `make signoff` has not been run on this flow. The partition's detailed-route and ECO
+  stages changed after F8 (only where the router leaves a marker, which the partition never
+  does), so make will route the partition again and rebuild the top's GDS stage.
+- The top's H-tree drives some leaf buffers with 60 to 80 ps of input slew at SS (not a
+  register clock pin; sign-off's 60 ps limit at TT holds at 20.3 ps), and its registers still
+  spread 44.7 ps. A late branch is fed one level up only when it is more than 25 ps late.
+- The partition's SRAM views are typical only, so paths through the memories are estimates.
+- Release 1.0 (hand-off views from a signed-off build, integration notes refreshed) waits for
+  a signed-off top. `make handoff` and `make handoff-check` have not been run on T3.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| doc/ | specification (plan.rst), interface (interface.rst), design review (design_review.rst), hand-off views (handoff.rst) |
+| doc/ | specification (plan.rst), interface (interface.rst), design review (design_review.rst), hand-off views (handoff.rst), integration notes (integration.rst) |
 | rtl/ | SystemVerilog RTL, one module per file |
 | sim/ | the project's behavioural models of the three SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
@@ -94,9 +97,10 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (about 1.5 hours on 8 cores) |
-| `make signoff-scm_tx`, `make signoff-scm` | the signoff run, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make handoff` | the hand-off views in build/handoff with a manifest (doc/handoff.rst) |
+| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); about 2.5 hours on 8 cores |
+| `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
+| `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
 | `make scan-sim` | the shift simulation through all eight chains |
 
 The own checks cover what signoff leaves out: the clamp check on the routed top, the VDD_TX-cut
