@@ -13,7 +13,8 @@ power-up (doc/plan.rst, "RTL freeze"). The outline is fixed at a 165 um square b
 The clock tree was redesigned after the first full pass (doc/plan.rst, "Clock tree"; the
 closure runs are in runs/closure.rst). The partition's run F8 gives SIGNOFF PASS with every
 own check passed. The top's run T3 gives SIGNOFF FAIL on one check alone: setup misses by
-3.7 ps at two endpoints in tx_on and tx_off at SS, which signoff/pending lists. Every other
+3.7 ps at two endpoints in tx_on and tx_off at SS, which signoff/pending lists (with that
+list, `signoff run --only slack` reads OPEN). Every other
 check passes, clocks and electrical included. T3's own checks are given below. Both runs were
 made from the build in /var/cache at flow d4158d0 (partition: flow 967fa42, see
 runs/closure.rst); a whole `make signoff` from a clean checkout has not been run on this flow.
