@@ -1,6 +1,9 @@
-# ECO_REPAIR is set for the second session below, which starts from the rerouted database.
+# ECO_REPAIR is set for the session below that routes the nets at the reroute's markers again,
+# and ECO_ROUND for a later round of repair; both start from the rerouted database.
 set repair [info exists ::env(ECO_REPAIR)]
-set stage_input $::env(BUILD)/[expr {$repair ? "9_eco.odb" : "8_route.odb"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round 3
+set stage_input $::env(BUILD)/[expr {$repair || $round > 1 ? "9_eco.odb" : "8_route.odb"}]
 
 # TWO CORNERS
 # As in the clock tree stage: SS for setup, FF for hold, typical macro views in both.
@@ -120,12 +123,30 @@ proc marker_count {path} {
   return $count
 }
 
+# A round that leaves a violation starts the next one in a new session, up to the last round.
+# The reroute of the first round moves paths that the repair did not touch: at the top one went
+# from +13.0 to -3.7 ps (T3). Later rounds therefore route only the nets that they touch.
 proc write_result {} {
   write_db $::env(BUILD)/9_eco.odb
   extract_both_corners $::env(BUILD)/9_eco.spef
-  report_stage $::summary "after the patch"
-  puts "eco: violations after the patch: [violations]"
+  report_stage $::summary "after round $::round"
+  set found [violations]
+  puts "eco: violations after round $::round: $found"
   report_paths $::env(BUILD)/reports/9_eco.rpt
+  set left 0
+  dict for {kind count} $found {
+    if {$count > 0} {
+      set left 1
+    }
+  }
+  if {$left && $::round < $::last_round} {
+    puts "eco: starting round [expr {$::round + 1}] in a new session"
+    unset -nocomplain ::env(ECO_REPAIR)
+    set ::env(ECO_ROUND) [expr {$::round + 1}]
+    exec openroad -threads $::env(THREADS) -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+  } elseif {$left} {
+    error "eco: violations left after round $::round: $found"
+  }
 }
 
 # SECOND SESSION
@@ -152,13 +173,18 @@ if {$repair} {
   exit
 }
 
-file delete $summary
-extract_both_corners $::env(BUILD)/8_route.spef
-report_stage $summary "routed"
-report_paths $::env(BUILD)/reports/9_eco_routed.rpt
+if {$round == 1} {
+  file delete $summary
+  extract_both_corners $::env(BUILD)/8_route.spef
+  report_stage $summary "routed"
+  report_paths $::env(BUILD)/reports/9_eco_routed.rpt
+} else {
+  read_spef -corner SS $::env(BUILD)/9_eco.spef
+  read_spef -corner FF $::env(BUILD)/9_eco.spef
+}
 
 set found [violations]
-puts "eco: violations on the routed database: $found"
+puts "eco: violations at the start of round $round: $found"
 lassign [clock_slews 60] clock_over
 if {$clock_over > 0} {
   puts "eco: $clock_over clock pins over 60 ps, which only the clock tree stage can mend"
@@ -172,6 +198,9 @@ dict for {kind count} $found {
 
 # NOTHING TO FIX
 # The routed database is passed on as it is, byte for byte.
+if {!$eco_needed && $round > 1} {
+  error "eco: round $round started without a violation"
+}
 if {!$eco_needed} {
   puts "eco: nothing to fix"
   report_paths $::env(BUILD)/reports/9_eco.rpt
@@ -254,15 +283,23 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched] nets touched by the patch"
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/9_congestion.rpt
 
-# Routing only the touched nets left other nets broken (checkConnectivity, then a crash in the
-# router), and the router can also stop on a pin with no access point (DRT-1231) on nets that the
-# patch did not touch. Every signal wire is therefore removed and the whole design is routed
-# again on its guides, the untouched nets on their old ones.
-foreach net [$block getNets] {
+# In the first round, routing only the touched nets left other nets broken (checkConnectivity,
+# then a crash in the router), and the router can also stop on a pin with no access point
+# (DRT-1231) on nets that the patch did not touch. Every signal wire is therefore removed and
+# the whole design is routed again on its guides, the untouched nets on their old ones. Later
+# rounds patch a few cells and remove only the touched nets' wires, so that the rest keeps its
+# timing.
+if {$round == 1} {
+  set rerouted [$block getNets]
+} else {
+  set rerouted [dict values $touched]
+}
+foreach net $rerouted {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco: [llength $rerouted] nets to route in round $round"
 detailed_route -output_drc $drc_file -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
