@@ -183,8 +183,49 @@ The launching register sits behind a leaf that runs 25 ps after the mean (the pa
 clock reaches it at 287 ps, its capture at 239 ps), and its output drives a BUFx6f with 56
 multiplier inputs (58 fF, 98 ps of slew). The routed top had +13.0 ps before the ECO; the
 ECO's hold repair and full reroute ended at -3.7 ps. The two endpoints are listed in
-signoff/pending. The fix is a scripted ECO on the routed top that splits that net or moves
-the launching group's gate one level up, and it has not been run.
+signoff/pending. The fix, ECO rounds, follows below.
+
+ECO rounds after T3
+~~~~~~~~~~~~~~~~~~~
+
+Neither endpoint was touched by the ECO's repair: the path lost 16.7 ps to the full reroute
+alone (its NAND2x2 behind the 56-load net went from 101.8 to 114.8 ps, with the other stages
+a few picoseconds each). A larger setup margin would have had to cover that whole loss on
+every path of the top. Instead the ECO stage (flow/eco.tcl, 6296dd4) now checks its own
+extracted result: a round that leaves a violation starts another round in a new session, up
+to three, and the stage fails if the third still leaves one. Rounds after the first reroute
+only the nets whose pins the patch changed, so the rest of the routing keeps its timing. The
+first round keeps its full reroute, since routing only the touched nets there once left other
+nets broken.
+
+Trial on T3's ECO result (build/eco2, a copy of 9_eco.odb, one session with ECO_ROUND=2, 10
+minutes on 8 threads; from the stage's report build/eco2/reports/9_eco.summary):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after round 1 (T3)
+     - after round 2
+   * - setup WNS, SS
+     - -3.7 ps (TNS -7.1 ps)
+     - +11.3 ps (TNS 0)
+   * - hold WNS, FF / SS
+     - +1.4 / +18.5 ps
+     - +3.5 / +18.5 ps
+   * - cells new or resized
+     - 76
+     - 6: the NAND2x2 behind the 56-load net swapped to SLVT, and 5 BUFx2 hold buffers
+       (compared instance by instance with T3's database); one pin swap
+   * - nets routed again
+     - all
+     - 13 (router markers 55, 28, 27, then 0 in the fourth iteration)
+   * - worst untouched path (right_element[0][33] to byte_product[1][67])
+     - +11.33 ps
+     - +11.33 ps
+
+The stage is deterministic at a fixed thread count, and the release build (runs/release.rst)
+repeats T3 up to the end of the first round, so the trial is that build's second round.
 
 Class 2: hold at the SRAMs
 --------------------------
