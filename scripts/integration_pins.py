@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Prints the pin table of doc/integration.rst ("Pins") from the hand-off abstract scm.lef.
+
+Every signal pin must fall in exactly one interface group below and sit on the block's edge.
+Usage: scripts/integration_pins.py [HANDOFF folder, default build/handoff]
+A pin outside every group, a pin in two groups, a pin off the edge or a group without pins
+stops the script with status 1.
+"""
+import re
+import sys
+from pathlib import Path
+
+# INTERFACE GROUPS
+GROUPS = [
+    ("gain stream (gain_valid, gain_ready, gain_addr, gain_data)", r"gain_(valid|ready|addr|data)"),
+    ("coefficients", r"coef_.*", "x", 99.0),
+    ("coefficients", r"coef_.*", "y", 99.0),
+    ("clk", r"clk"),
+    ("power control (pwr_*)", r"pwr_.*"),
+    ("ring_clk, ring_in_*, ring_out_*", r"ring_(clk|in_.*|out_.*)"),
+    ("ring_rst_n, rst_n", r"(ring_)?rst_n"),
+    ("scan_enable, scan_mode, scan_in, scan_out", r"scan_.*"),
+]
+SUPPLIES = {"VDD", "VDD_TX", "VSS"}
+SIZE = 165.0
+
+
+def fail(message):
+    print(f"integration_pins: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def pins(lef):
+    """{name: (layer, x, y)} with the centre of each signal pin's first rectangle."""
+    found = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", lef.read_text(), re.S | re.M):
+        name, body = match.groups()
+        if name in SUPPLIES:
+            continue
+        shape = re.search(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
+        if not shape:
+            fail(f"{lef}: pin {name} has no rectangle")
+        layer = shape.group(1)
+        x1, y1, x2, y2 = (float(value) for value in shape.groups()[1:])
+        found[name] = (layer, (x1 + x2) / 2, (y1 + y2) / 2)
+    if not found:
+        fail(f"{lef}: no signal pins")
+    return found
+
+
+def summary(names):
+    """coef_data[0] to [9], coef_valid: indexed names by range, the rest as they are."""
+    bases = {}
+    for name in names:
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        bases.setdefault(base, []).append(index)
+    parts = []
+    for base, indices in sorted(bases.items(), key=lambda item: item[0]):
+        if indices == [None]:
+            parts.append(base)
+            continue
+        indices = sorted(indices)
+        if indices == list(range(indices[0], indices[-1] + 1)):
+            parts.append(f"{base}[{indices[0]}] to [{indices[-1]}]")
+        else:
+            parts.append(f"{base}[{', '.join(str(index) for index in indices)}]")
+    return ", ".join(parts)
+
+
+def edge(x, y):
+    """The block edge that a pin centre lies on, and the coordinate along it."""
+    tolerance = 0.2
+    if abs(x) < tolerance:
+        return "left (x = 0)", "y", y
+    if abs(y) < tolerance:
+        return "bottom (y = 0)", "x", x
+    if abs(x - 99.0) < tolerance and y >= 99.0 - tolerance:
+        return "notch, vertical edge (x = 99)", "y", y
+    if abs(y - 99.0) < tolerance and x >= 99.0 - tolerance:
+        return "notch, horizontal edge (y = 99)", "x", x
+    if abs(x - SIZE) < tolerance:
+        return "right (x = 165)", "y", y
+    if abs(y - SIZE) < tolerance:
+        return "top (y = 165)", "x", x
+    return None
+
+
+def main():
+    handoff = Path(sys.argv[1] if len(sys.argv) > 1 else "build/handoff")
+    lef = handoff / "scm.lef"
+    if not lef.is_file():
+        fail(f"{lef} is missing")
+    rows = []
+    placed = {}
+    for group in GROUPS:
+        title, pattern = group[0], group[1]
+        members = []
+        for name, (layer, x, y) in pins(lef).items():
+            if not re.fullmatch(pattern + r"(\[\d+\])?", name):
+                continue
+            where = edge(x, y)
+            if where is None:
+                fail(f"pin {name} at ({x:.3f}, {y:.3f}) is not on the block's edge")
+            if len(group) == 4 and abs((x if group[2] == "x" else y) - group[3]) > 0.2:
+                continue
+            if name in placed:
+                fail(f"pin {name} falls in '{placed[name]}' and '{title}'")
+            placed[name] = title
+            members.append((name, layer) + where)
+        if not members:
+            fail(f"no pin in the group '{title}'")
+        edges = {member[2] for member in members}
+        layers = {member[1] for member in members}
+        if len(edges) != 1 or len(layers) != 1:
+            fail(f"the group '{title}' spans edges {sorted(edges)} on layers {sorted(layers)}")
+        axis = members[0][3]
+        spots = sorted(member[4] for member in members)
+        span = f"{axis} {spots[0]:.1f}" if len(spots) == 1 else f"{axis} {spots[0]:.1f} to {spots[-1]:.1f}"
+        if len(group) == 4:
+            title = f"{title} ({summary(member[0] for member in members)})"
+        rows.append([title, str(len(members)), edges.pop(), layers.pop(), span])
+    left_out = sorted(set(pins(lef)) - set(placed))
+    if left_out:
+        fail(f"{len(left_out)} pins in no group, the first {left_out[0]}")
+
+    print(".. Generated by scripts/integration_pins.py from the hand-off abstract; do not edit.")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    for cells in [["interface", "pins", "edge", "layer", "span along the edge"]] + rows:
+        print(f"   * - {cells[0]}")
+        for cell in cells[1:]:
+            print(f"     - {cell}")
+    print(f"   * - VDD, VDD_TX, VSS")
+    print(f"     - 3")
+    print(f"     - straps across the die")
+    print(f"     - M9")
+    print(f"     -")
+
+
+if __name__ == "__main__":
+    main()
