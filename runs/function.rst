@@ -121,9 +121,41 @@ transmit array's valid chain), and one new one:
        product_valid against the tag line also fails on it in every bench run, but mutant
        runs leave assertions out.
 
-The partition's own mutant run leaves survivors 6 (left_high select in the root array), 23
-(a constant bit in the e_valid logic) and 106 (d_valid's reset value); these were not
-analysed in this pass and stay listed as open.
+The partition's own mutant run left three survivors. Each was applied by hand to a copy of
+the RTL and run against the new partition bench (tb/scm_tx_tb.sv), and the partition was
+also run mutated beside the real one in a copy of the top bench, over all twelve configured
+runs, comparing every scm_tx output in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+   * - 6
+     - the high half of the root array's left word (left_high) is loaded on every step, odd
+       steps included
+     - Not visible at the ports under the schedule. The high half is read only at the odd step
+       right after an even step, which reads the same word either way, because the schedule
+       issues every tap's steps in order from step 0 and hold cycles freeze the array. Only the
+       rest of a tap after a rail loss starts at an odd step, and its words are blocked by the
+       closed clamps and wrong by the specification anyway. The side-by-side run never saw a
+       difference. It stays listed.
+   * - 23
+     - e_valid's reset value is 1
+     - During a transmit reset the last pipeline stage stays valid and reloads its word, so
+       p_valid pulses once (index 31 after a drained tap) in the first cycle after the reset.
+       At the top this happens in IDLE with the clamps closed, and the top's p_valid assertion
+       is gated to ACTIVE and DRAIN, so the top bench cannot see it. The partition bench checks
+       that p_valid stays low after a transmit reset until the first word is due, and fails on
+       the mutant (``p_valid with no word due (index 31)`` at 1,782 ns with seed 1) while the
+       RTL passes. It is an extra bench of signoff/scm_tx.toml, which counts in ordinary runs
+       but not at a release, so a release run still counts 23 as a survivor.
+   * - 106
+     - d_valid takes c_valid during reset instead of 0
+     - Equivalent for every reset of two cycles or more: d_valid takes the old c_valid at the
+       first reset edge and 0 from the second. The transmit reset lasts 16 cycles with the
+       clock running. It stays listed.
 
 Weaknesses found
 ----------------

@@ -56,3 +56,10 @@ macro_mw.fakeram7_128x64 = 2.5
 what = "unread_input"
 names = ["step[8]"]
 reason = "the step port is nine bits wide for the 512 steps of COLUMNS = 1; at COLUMNS = 2 a tap has 256 steps and the top bit is always zero"
+
+# The partition's own bench reaches what the top's bench cannot see at the partition's ports,
+# such as a product pulse after a transmit reset (runs/function.rst, "Survivors").
+[[extra_bench]]
+top = "scm_tx_tb"
+files = ["tb/scm_tx_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
