@@ -199,6 +199,26 @@ the partition rectangle or over the L.
      - 0
      - 0 beyond stock
      - 4,011 um2, 52.2% of the L placed, 54.6% final
+   * - R1
+     - 4e74a63
+     - scm_tx
+     - release 1.0 (22c8893): signoff run with --release and own checks: SIGNOFF PASS
+     - +5.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 2,673 um2 (equal to F8 byte for byte)
+   * - R1
+     - 4e74a63
+     - scm
+     - release 1.0 (22c8893): signoff run with --release and own checks: SIGNOFF PASS
+     - +11.3
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 beyond stock
+     - 4,011 um2, 52.2% of the L placed, 54.6% final
 
 Clock trees, from scripts/tree_report.sh on the routed databases (mean and spread of all
 registers of the clock, at SS) and the hold buffers of each level:
@@ -230,6 +250,18 @@ registers of the clock, at SS) and the hold buffers of each level:
      - 44.7 ps / 33.9 ps
      - 984
      - new tree; ring_clk 126 ps, 30.4 ps
+   * - R1
+     - scm_tx
+     - 190 ps
+     - 22.5 ps / 14.9 ps
+     - 408
+     - as F8
+   * - R1
+     - scm
+     - 261 ps
+     - 44.7 ps / 33.9 ps
+     - 989
+     - as T3, with 5 hold buffers from the second ECO round
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
@@ -238,8 +270,8 @@ same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing scr
 figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
 function.rst (bench, coverage and mutants), fullpass-scm_tx.rst (F1 to F5), fullpass-scm.rst
-(T1 and T2), closure.rst (F6 to F8 and T3). F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
+(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1). F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
 at 72f9296 and F4 the run that wrote runs/signoff.csv.
 
 Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4, scm_tx_final.png
-the routed partition of F8, and scm_final.png the routed top of T3.
+the routed partition of F8 and R1 (equal databases), and scm_final.png the routed top of R1.

@@ -308,3 +308,34 @@ build/checks_late after it), so each part's own verdict reads FAIL for the check
        (worst +1.0 ps, scan_shift FF)
    * - clock-pin slew
      - not applicable, no SDC sets ``set_max_transition -clock_path``
+
+Result
+------
+
+The release build R1 (runs/release.rst, commit 22c8893, built from an empty folder) gives
+SIGNOFF PASS with ``--release`` at scm_tx and at scm, and every own check passes at both
+levels. Against T2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T2 (ade28ac)
+     - R1 (22c8893)
+   * - top verdict
+     - SIGNOFF FAIL: slack, clocks, electrical
+     - SIGNOFF PASS (--release)
+   * - top setup / hold
+     - failing
+     - +11.3 ps / +3.5 ps
+   * - top clock insertion and skew, SS
+     - 534 ps, 171 ps
+     - 261 ps, 44.7 ps
+   * - hold buffers, both levels
+     - 6,662 at the top's tree stage alone, cap raised to 40%
+     - 1,397 (989 and 408), default cap
+   * - VDD_TX cut, flat timing
+     - both failing
+     - both passing
+
+The pending list is empty.

@@ -121,7 +121,10 @@ transmit array's valid chain), and one new one:
        product_valid against the tag line also fails on it in every bench run, but mutant
        runs leave assertions out.
 
-The partition's own mutant run left three survivors. Each was applied by hand to a copy of
+The partition's own mutant run left three survivors. With the partition bench added as an
+extra bench (after the release commit), ``signoff run signoff/scm_tx.toml --only
+design,bench,coverage,mutants`` catches 29 of 30 and 19 of 20 (build/sx_extra); the design's
+own bench alone, which is what a release counts, stays at 28 of 30 and 19 of 20. Each was applied by hand to a copy of
 the RTL and run against the new partition bench (tb/scm_tx_tb.sv), and the partition was
 also run mutated beside the real one in a copy of the top bench, over all twelve configured
 runs, comparing every scm_tx output in every cycle.

@@ -2,21 +2,21 @@ name,figure,value
 scm,bench_columns,2
 scm,bench_tap_latency_cycles,530
 scm,bench_tap_period_cycles,256
-scm,cell_area_um2,4010.58
+scm,cell_area_um2,4010.94
 scm,core_area_um2,26507.1
 scm,die_area_um2,27225
 scm,excepted_endpoints,414
 scm,exceptions,22
-scm,hold_slack_ns,0.003948
+scm,hold_slack_ns,0.003529
 scm,max_delays_ns,5.941
 scm,period_ns,0.941
-scm,power_mw,86.7886
-scm,setup_slack_ns,-0.003693
+scm,power_mw,86.7885
+scm,setup_slack_ns,0.011332
 scm,synth_cells,23675
 scm,tap_latency_over_two_periods,18
 scm,tap_period_times_columns,512
 scm,timed_endpoints,25538
-scm,wire_length_um,161560
+scm,wire_length_um,161557
 scm_tx,bench_columns,2
 scm_tx,bench_tap_latency_cycles,530
 scm_tx,bench_tap_period_cycles,256

@@ -7,19 +7,16 @@ convolution engine. The transmit side sits in its own switched supply, VDD_TX, a
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
 at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
 
-**Status: the partition is signed off, the top is not.** The RTL was frozen at ade28ac and
-changed once after the freeze (4e74a63), because the VDD_TX-cut simulation failed after
-power-up (doc/plan.rst, "RTL freeze"). The outline is fixed at a 165 um square bounding box.
-The clock tree was redesigned after the first full pass (doc/plan.rst, "Clock tree"; the
-closure runs are in runs/closure.rst). The partition's run F8 gives SIGNOFF PASS with every
-own check passed. The top's run T3 gives SIGNOFF FAIL on one check alone: setup misses by
-3.7 ps at two endpoints in tx_on and tx_off at SS, which signoff/pending lists (with that
-list, `signoff run --only slack` reads OPEN). Every other
-check passes, clocks and electrical included. T3's own checks are given below. Both runs were
-made from the build in /var/cache at flow d4158d0 (partition: flow 967fa42, see
-runs/closure.rst); a whole `make signoff` from a clean checkout has not been run on this flow.
+**Status: release 1.0, signed off at both levels.** Release 1.0 is the build of commit
+22c8893, made by make in a fresh clone from an empty build/ (runs/release.rst, run R1).
+`signoff run --release` gives SIGNOFF PASS at scm_tx and at scm, every own check passes at
+both levels, and the pending list is empty. Later commits add records, docs and a partition
+bench that the release does not count; none changes a stage input. The RTL was frozen at ade28ac and changed once after the freeze (4e74a63), because
+the VDD_TX-cut simulation failed after power-up (doc/plan.rst, "RTL freeze"). The hand-off
+views come from the same build (`make handoff`, doc/handoff.rst), and the integration notes
+(doc/integration.rst) give its pin map, clock insertion and power sequence.
 
-![routed top, run T3](runs/scm_final.png)
+![routed top, release 1.0](runs/scm_final.png)
 
 The routed top: the transmit partition scm_tx at the bottom left, the four gain banks above
 it, the receive root store, working copies and corner-turn buffer around the inner corner, and
@@ -27,48 +24,76 @@ the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-Figures come from the run named beside each (runs/README.rst). F8 is the partition's eighth
-whole run and T3 the top's third, both at RTL 4e74a63 with the new clock tree.
+Figures come from the release run R1 (runs/release.rst) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) | scm_tx +5.0 ps setup at SS; scm -3.7 ps at 2 of 8,511 endpoints | F8, T3 |
-| hold | 8 ps uncertainty, SS and FF | scm_tx +4.0 ps at FF; scm +3.9 ps | F8, T3 |
-| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,392 hold buffers over both levels at the default cap | F8, T3 |
-| clock skew at port registers | 47 ps | scm_tx 10.4 ps; scm 19.3 ps | F8, T3 |
-| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | F8, T3 |
-| tap period x columns | at most 512 cycles | 256 x 2 = 512 | T3 |
-| tap latency above two tap periods | at most 24 cycles | 18 | T3 |
-| SLVT share | at most 32% of cells | 0.34% over both levels | T3 |
-| utilization over the L | 54% | 52.2% placed, 54.6% at the final layout | T3 |
-| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | T3 |
-| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% (VSS) | F8, T3 |
-| power | | scm 86.8 mW, scm_tx 23.5 mW | F8, T3 |
-| coverage, mutants | 90% lines and branches | 99.1%, 99.0%; mutants 27 of 30 and 14 of 20 at the top, 28 of 30 and 19 of 20 at the partition | T3, F8 |
-| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes on the routed netlists: 3,685 always-on flops monitored (512 from their first load), two cuts, 5,984 bypass coefficients during the cuts and 1,107 after the returns | T3 |
-| sign-off | SIGNOFF PASS at both levels | scm_tx PASS; scm FAIL on slack alone | F8, T3 |
+| core clock | 941 ps (1.0625 GHz) | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | R1 |
+| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | R1 |
+| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers over both levels at the default cap | R1 |
+| clock skew at port registers | 47 ps | scm_tx 10.4 ps; scm 19.3 ps | R1 |
+| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | R1 |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | R1 |
+| tap latency above two tap periods | at most 24 cycles | 18 | R1 |
+| SLVT share | at most 32% of cells | 0.34% over both levels | R1 |
+| utilization over the L | 54% | 52.2% placed, 54.6% at the final layout (judged at placement, doc/plan.rst) | R1 |
+| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | R1 |
+| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% (VSS) | R1 |
+| power | | scm 86.8 mW, scm_tx 23.5 mW | R1 |
+| coverage, mutants | 90% lines and branches | 99.1%, 99.0%; mutants 27 of 30 and 14 of 20 at the top, 28 of 30 and 19 of 20 at the partition by the top's bench (29 of 30 with the partition bench, build/sx_extra) | R1 |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes on the routed netlists: 3,685 always-on flops monitored (512 from their first load), two cuts, 5,984 bypass coefficients during the cuts and 1,107 after the returns | R1 |
+| clamps (own check) | every scm_tx output clamped outside the partition | passes: 74 outputs, each through its own AND2 clamp outside the partition | R1 |
+| flat timing (own check) | both levels together in every mode at SS and FF | passes: worst setup +5.0 ps, worst hold +1.0 ps (scan_shift FF) | R1 |
+| sign-off | SIGNOFF PASS at both levels | PASS at scm_tx and scm, with --release | R1 |
+
+## Release 1.0
+
+Changes since the first full pass (T2 at ade28ac, SIGNOFF FAIL at the top on slack, clocks
+and electrical):
+
+- A new clock tree at both levels (doc/plan.rst, "Clock tree"): clock gates copied to groups
+  of 16 registers, leaf groups, pin buffers, SRAM taps ahead of the mean and balance by delay
+  buffers. The top's insertion fell from 534 to 261 ps and its skew from 171 to 44.7 ps, and
+  hold repair from 6,662 buffers to 1,397 over both levels.
+- Buffer trees for scan_enable and scan_mode, which clear the electrical check.
+- RTL 4e74a63: the partition gets steps only for transmit taps, so no always-on register takes
+  a partition output that can be unknown after a power-up.
+- Flat timing from one port reference, the top's own register (doc/plan.rst).
+- ECO rounds on the routed database: a round that leaves a violation starts another, which
+  reroutes only the nets it touched (runs/closure.rst).
+- A partition bench (tb/scm_tx_tb.sv, an extra bench after the release commit) that catches a
+  mutant the top's bench cannot see.
+
+## Hand-off views
+
+`make handoff` gathers the views in build/handoff with a manifest of checksums, and `make
+handoff-check` reads them back and compares the top's Liberty views with the routed database
+(doc/handoff.rst). The release's manifest and check results are in runs/release.rst.
+
+| view | files |
+|---|---|
+| layout | scm.gds (partition merged), scm_tx/scm_tx.gds |
+| abstract | scm.lef (notch open on every layer), scm_tx/scm_tx.lef |
+| timing | scm_MODE_CORNER.lib for tx_on, tx_off and scan_shift at SS, TT and FF; the partition's tx_on and scan_shift views |
+| netlist and parasitics | scm.v, scm.spef, scm_tx/scm_tx.v, scm_tx/scm_tx.spef |
+| constraints | scm_MODE_CORNER.sdc, self-contained (every port delay and latency as a number) |
+| power | scm.upf, bumps.csv |
 
 ## Open
 
-- The top is not signed off: setup at SS misses by 3.7 ps at two multiplier endpoints of the
-  receive array in tx_on and tx_off. The launching register's leaf runs 25 ps after the mean,
-  and a BUFx6f drives 56 multiplier inputs (58 fF). The routed top had +13 ps before the ECO,
-  whose full reroute lost it. A scripted ECO on the routed top (split that net, or pull the
-  late leaf in) is the next step.
-- Own checks on T3 (scripts/own_checks.sh, run in two parts with ONLY beside the signoff run,
-  build/checks_early and build/checks_late): clamps, IR total, utilization, SLVT share and
-  the VDD_TX cut pass; clock-pin slew is not applicable (no SDC sets a clock-path transition
-  limit); flat timing fails on the same two setup endpoints (-3.7 ps) and passes hold in
-  every mode and corner. It is listed in signoff/pending.
-- A clean `make signoff` has not been run on this flow. The partition's detailed-route and ECO
-  stages changed after F8 (only where the router leaves a marker, which the partition never
-  does), so make will route the partition again and rebuild the top's GDS stage.
-- The top's H-tree drives some leaf buffers with 60 to 80 ps of input slew at SS (not a
-  register clock pin; sign-off's 60 ps limit at TT holds at 20.3 ps), and its registers still
-  spread 44.7 ps. A late branch is fed one level up only when it is more than 25 ps late.
-- The partition's SRAM views are typical only, so paths through the memories are estimates.
-- Release 1.0 (hand-off views from a signed-off build, integration notes refreshed) waits for
-  a signed-off top. `make handoff` and `make handoff-check` have not been run on T3.
+- The partition's SRAM views are typical only, so paths through the memories, power and IR
+  drop are estimates (doc/integration.rst, "Estimates").
+- The top's H-tree drives some leaf buffers with 60 to 80 ps of input slew at SS. These are
+  not register clock pins, and sign-off's 60 ps limit at TT holds at 20.3 ps.
+- The ECO stage starts each later session from inside the one before, which waits for it, so
+  at the top three sessions held about 37 GB together. The first release route was killed by
+  the kernel for lack of memory while a validation ECO ran beside it (runs/release.rst).
+- In scan_shift the flat run's port reference comes from 106 registers, because an OpenSTA
+  session with scan_enable held passes no clock through the gates (review finding C10).
+- Mutant survivors: at the top 22, 21, 25, 92, 94, 96, 97, 102 and 111, and at the partition
+  6 and 106, each with its reason in runs/function.rst. The partition's survivor 23 is caught
+  by the partition bench, which counts in ordinary runs but not at a release.
+- The bench checks at COLUMNS = 2 only.
 
 ## Layout of the repository
 
@@ -98,7 +123,7 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); about 2.5 hours on 8 cores |
+| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); about two hours on 8 cores (release 1.0: partition 31 minutes, top about 85 minutes from floorplan) |
 | `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
 | `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
