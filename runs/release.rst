@@ -112,6 +112,63 @@ and the second took them to +11.3 ps by swapping one NAND2x2 to SLVT and added 5
 buffers, rerouting 13 nets. The release's 9_eco.odb is equal byte for byte to that trial's
 result and to the validation run on the development build.
 
+Worst paths
+-----------
+
+Worst path of each check at SS and FF in tx_on, from the signoff run's reports
+(build/signoff/LEVEL/timing/tx_on/CORNER). tx_off and scan_shift give the same worst setup
+and hold paths at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, check, corner
+     - slack
+     - startpoint to endpoint
+   * - scm, setup, SS
+     - +11.3 ps
+     - u_rx.u_array.right_element[0][33]_reg to g_column[1].u_mac.byte_product[1][67]_reg
+   * - scm, hold, FF
+     - +3.5 ps
+     - u_gain_banks.u_tags.stage_tag[58]_reg to the corner-turn SRAM's addr_in[1]
+   * - scm, hold, SS
+     - +18.5 ps
+     - u_rx_tags.stage_tag[4]_reg to u_rx.u_interpolator.slot[0]_reg
+   * - scm, setup, FF
+     - +303.3 ps
+     - coef_ready to a clock gate's enable
+   * - scm_tx, setup, SS
+     - +5.0 ps
+     - u_side.u_array.right_element[0][49]_reg to g_column[1].u_mac.byte_product[2][32]_reg
+   * - scm_tx, hold, FF
+     - +4.0 ps
+     - u_side.u_array.out_word[11]_reg to g_column[0].u_mac.acc_real[30]_reg
+
+The top's worst setup path, shortened (times in ns):
+
+.. code-block:: text
+
+   Startpoint: u_rx.u_array.right_element[0][33]_reg
+   Endpoint: u_rx.u_array.g_column[1].u_mac.byte_product[1][67]_reg
+        8   22.2677    0.0349    0.0418    0.1986 ^ clkbuf_4_3_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   19.2421    0.0390    0.0587    0.2573 ^ clkbuf_leaf_131_clk/Y (BUFx8_ASAP7_75t_L)
+        7    4.6781    0.0128    0.0242    0.2815 ^ clock_gate_copy_6/GCLK (ICGx8DC_ASAP7_75t_L)
+        1    1.1921    0.0289    0.0611    0.3428 v u_rx.u_array.right_element[0][33]_reg/QN
+       53   54.6282    0.0950    0.0389    0.4400 v place2395/Y (BUFx6f_ASAP7_75t_L)
+        2    1.2088    0.0181    0.0973    0.5373 v _39178_/Y (AND2x2_ASAP7_75t_L)
+        ...
+                                           1.1208   data arrival time
+       16    8.8411    0.0187    0.0234    1.1712 ^ clock_gate_copy_183/GCLK (ICGx8DC_ASAP7_75t_L)
+                                -0.0280    1.1441   clock uncertainty
+                                 0.0189    1.1630   clock reconvergence pessimism
+                                -0.0309    1.1322   library setup time
+                                           0.0113   slack (MET)
+
+The launch clock reaches its register at 282 ps and the capture clock at 231 ps (after the
+period), 50 ps apart, and a BUFx6f drives 53 multiplier inputs: the same pattern as T3's
+failing pair in the next column. It meets timing with 11.3 ps, and the pattern is listed as
+a weakness in the README.
+
 Own checks
 ----------
 

@@ -88,6 +88,10 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
 - The ECO stage starts each later session from inside the one before, which waits for it, so
   at the top three sessions held about 37 GB together. The first release route was killed by
   the kernel for lack of memory while a validation ECO ran beside it (runs/release.rst).
+- The receive array's worst setup paths start behind a leaf that runs about 20 ps after the
+  top's mean and cross one BUFx6f that drives 53 to 56 multiplier inputs. They meet timing
+  with 11.3 ps after the ECO's second round (runs/release.rst, "Worst paths"), but no stage
+  splits such nets before routing.
 - In scan_shift the flat run's port reference comes from 106 registers, because an OpenSTA
   session with scan_enable held passes no clock through the gates (review finding C10).
 - Mutant survivors: at the top 22, 21, 25, 92, 94, 96, 97, 102 and 111, and at the partition
