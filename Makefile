@@ -134,10 +134,10 @@ cts-scm_tx: scan-scm_tx
 
 route-scm_tx: cts-scm_tx
 	$(call stage,scm_tx,grt,cat flow/grt.tcl flow/platform.tcl $(TX_SDC) build/scm_tx/cts.hash,$(GRT_DB),$(OPENROAD) flow/grt.tcl)
-	$(call stage,scm_tx,drt,cat flow/drt.tcl flow/platform.tcl build/scm_tx/grt.hash,$(ROUTE_DB),$(OPENROAD) flow/drt.tcl)
+	$(call stage,scm_tx,drt,cat flow/drt.tcl flow/sessions.sh flow/platform.tcl build/scm_tx/grt.hash,$(ROUTE_DB),flow/sessions.sh flow/drt.tcl)
 
 eco-scm_tx: route-scm_tx
-	$(call stage,scm_tx,eco,cat flow/eco.tcl flow/platform.tcl $(TX_SDC) build/scm_tx/drt.hash,$(ECO_DB),$(OPENROAD) flow/eco.tcl)
+	$(call stage,scm_tx,eco,cat flow/eco.tcl flow/sessions.sh flow/platform.tcl $(TX_SDC) build/scm_tx/drt.hash,$(ECO_DB),flow/sessions.sh flow/eco.tcl)
 
 final-scm_tx: eco-scm_tx
 	$(call stage,scm_tx,final,cat flow/final.tcl flow/add_shapes.py flow/platform.tcl build/scm_tx/eco.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
@@ -147,10 +147,10 @@ cts-scm: scan-scm
 
 route-scm: cts-scm
 	$(call stage,scm,grt,cat flow/grt.tcl flow/platform.tcl $(TOP_SDC) build/scm/cts.hash,$(GRT_DB),$(OPENROAD) flow/grt.tcl)
-	$(call stage,scm,drt,cat flow/drt.tcl flow/platform.tcl build/scm/grt.hash,$(ROUTE_DB),$(OPENROAD) flow/drt.tcl)
+	$(call stage,scm,drt,cat flow/drt.tcl flow/sessions.sh flow/platform.tcl build/scm/grt.hash,$(ROUTE_DB),flow/sessions.sh flow/drt.tcl)
 
 eco-scm: route-scm
-	$(call stage,scm,eco,cat flow/eco.tcl flow/platform.tcl $(TOP_SDC) build/scm/drt.hash,$(ECO_DB),$(OPENROAD) flow/eco.tcl)
+	$(call stage,scm,eco,cat flow/eco.tcl flow/sessions.sh flow/platform.tcl $(TOP_SDC) build/scm/drt.hash,$(ECO_DB),flow/sessions.sh flow/eco.tcl)
 
 # The top's GDS takes in the partition's.
 final-scm: eco-scm final-scm_tx

@@ -23,7 +23,7 @@ proc marked_nets {path} {
 }
 
 # A marker left by the router is cleared by routing its nets again with the rest in place, in a
-# new session on the routed database: at the top one M2 wire ended 13 nm from the notch's
+# new session on the routed database (flow/sessions.sh starts it once this one has ended): at the top one M2 wire ended 13 nm from the notch's
 # obstruction, and a second pass in the same session put it back exactly there.
 if {!$repair} {
   detailed_route -output_drc $drc_file -verbose 1
@@ -31,8 +31,9 @@ if {!$repair} {
   if {$marked ne ""} {
     write_db $::env(BUILD)/8_route.odb
     puts "drt: routing again [llength $marked] nets with markers in a new session: $marked"
-    set ::env(DRT_REPAIR) 1
-    exec openroad -threads $::env(THREADS) -no_init -exit flow/drt.tcl >@ stdout 2>@ stderr
+    set file [open $::env(BUILD)/next_session w]
+    puts $file "DRT_REPAIR=1"
+    close $file
     exit
   }
 } else {

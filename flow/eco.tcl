@@ -123,6 +123,13 @@ proc marker_count {path} {
   return $count
 }
 
+# flow/sessions.sh runs the session that this one asks for once it has ended.
+proc next_session {settings} {
+  set file [open $::env(BUILD)/next_session w]
+  puts $file $settings
+  close $file
+}
+
 # A round that leaves a violation starts the next one in a new session, up to the last round.
 # The reroute of the first round moves paths that the repair did not touch: at the top one went
 # from +13.0 to -3.7 ps (T3). Later rounds therefore route only the nets that they touch.
@@ -141,9 +148,7 @@ proc write_result {} {
   }
   if {$left && $::round < $::last_round} {
     puts "eco: starting round [expr {$::round + 1}] in a new session"
-    unset -nocomplain ::env(ECO_REPAIR)
-    set ::env(ECO_ROUND) [expr {$::round + 1}]
-    exec openroad -threads $::env(THREADS) -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+    next_session "ECO_ROUND=[expr {$::round + 1}]"
   } elseif {$left} {
     error "eco: violations left after round $::round: $found"
   }
@@ -313,8 +318,7 @@ if {![design_is_routed]} {
 if {[marker_count $drc_file] > 0} {
   write_db $::env(BUILD)/9_eco.odb
   puts "eco: routing again the nets at [marker_count $drc_file] markers in a new session: [marked_nets $drc_file]"
-  set ::env(ECO_REPAIR) 1
-  exec openroad -threads $::env(THREADS) -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+  next_session "ECO_REPAIR=1 ECO_ROUND=$round"
   exit
 }
 write_result
