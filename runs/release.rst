@@ -44,8 +44,8 @@ the inputs of 22c8893.
 The first detailed route of the top was killed by the kernel's out-of-memory killer at
 13 GB, while a validation run of the new ECO stage on the development build held three
 OpenROAD sessions of 11 to 13 GB each. The ECO stage starts each later session from inside
-the one before, which waits for it, so the sessions add up (listed in the README as open).
-The route was started again with nothing else large running.
+the one before, which waited for it, so the sessions added up. The route was started again
+with nothing else large running, and the stages were changed after the release (below).
 
 The partition's stages were compared with those of F8 on the development build: the
 synthesis netlist and the placed, stitched, tree, global-route and routed databases are equal
@@ -248,3 +248,15 @@ Not run
 - No second build from an empty folder was made to repeat the release.
 - The release build's stitched databases of both levels, and its top databases up to the ECO,
   are equal byte for byte to those of the development build (F8, T3).
+
+After the release
+-----------------
+
+Commit 346a0c5 runs the sessions of the detailed route and ECO stages one after another
+(flow/sessions.sh): a session that needs another writes its settings to next_session and
+exits. Both levels were rebuilt with it on the development build from global route on (make
+final-scm_tx, and make final-scm with the partition's views held). The routed, ECO and final
+databases of both levels are equal byte for byte to the release's; the GDS files differ only
+in their date records. The top's ECO ran its three sessions in turn, with a router peak of
+15.1 GB, where the nested sessions had held 37 GB together. CI (.ci/run from a clean clone of
+346a0c5, empty HOME) passed all 8 steps.

@@ -11,7 +11,10 @@ at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped
 22c8893, made by make in a fresh clone from an empty build/ (runs/release.rst, run R1).
 `signoff run --release` gives SIGNOFF PASS at scm_tx and at scm, every own check passes at
 both levels, and the pending list is empty. Later commits add records, docs and a partition
-bench that the release does not count; none changes a stage input. The RTL was frozen at ade28ac and changed once after the freeze (4e74a63), because
+bench that the release does not count. One later commit (346a0c5) changes how the detailed
+route and ECO stages start their sessions, and rebuilding both levels with it gave routed,
+ECO and final databases equal byte for byte to the release's (runs/release.rst, "After the
+release"). The RTL was frozen at ade28ac and changed once after the freeze (4e74a63), because
 the VDD_TX-cut simulation failed after power-up (doc/plan.rst, "RTL freeze"). The hand-off
 views come from the same build (`make handoff`, doc/handoff.rst), and the integration notes
 (doc/integration.rst) give its pin map, clock insertion and power sequence.
@@ -63,6 +66,9 @@ and electrical):
   reroutes only the nets it touched (runs/closure.rst).
 - A partition bench (tb/scm_tx_tb.sv, an extra bench after the release commit) that catches a
   mutant the top's bench cannot see.
+- After the release, detailed route and ECO run their sessions one after another
+  (flow/sessions.sh) instead of nesting them, which took the top's ECO from 37 GB held at once
+  to one session's 15 GB.
 
 ## Hand-off views
 
@@ -85,9 +91,6 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
   drop are estimates (doc/integration.rst, "Estimates").
 - The top's H-tree drives some leaf buffers with 60 to 80 ps of input slew at SS. These are
   not register clock pins, and sign-off's 60 ps limit at TT holds at 20.3 ps.
-- The ECO stage starts each later session from inside the one before, which waits for it, so
-  at the top three sessions held about 37 GB together. The first release route was killed by
-  the kernel for lack of memory while a validation ECO ran beside it (runs/release.rst).
 - The receive array's worst setup paths start behind a leaf that runs about 20 ps after the
   top's mean and cross one BUFx6f that drives 53 to 56 multiplier inputs. They meet timing
   with 11.3 ps after the ECO's second round (runs/release.rst, "Worst paths"), but no stage
