@@ -101,6 +101,9 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
   6 and 106, each with its reason in runs/function.rst. The partition's survivor 23 is caught
   by the partition bench, which counts in ordinary runs but not at a release.
 - The bench checks at COLUMNS = 2 only.
+- Review findings C10 (the scan_shift reference above) and C12 (the clock pin's budget covers
+  its present place on the bottom edge, not its whole allowed range) stay open
+  (doc/design_review.rst).
 
 ## Layout of the repository
 
@@ -110,7 +113,7 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
 | rtl/ | SystemVerilog RTL, one module per file |
 | sim/ | the project's behavioural models of the three SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
-| tb/ | top-level self-checking testbench |
+| tb/ | self-checking testbenches of the top (scm_tb.sv) and of the partition (scm_tx_tb.sv) |
 | tests/ | generated vectors (see model/gen_cases.py), scan and VDD_TX-cut benches |
 | constraints/ | SDC per mode and level, UPF |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
@@ -131,7 +134,7 @@ link to a cache folder.
 | command | what it does |
 |---|---|
 | `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); about two hours on 8 cores (release 1.0: partition 31 minutes, top about 85 minutes from floorplan) |
-| `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, in a run of its own |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
 | `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
 | `make scan-sim` | the shift simulation through all eight chains |
