@@ -62,10 +62,11 @@ Sign-off
    SIGNOFF PASS scm_tx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS scm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The partition's run found no lock copy beside the clone, so it compared nothing there (N/A);
-the ``--record`` run of the partition on the same build and commit, made after the copy was
-in place, compared the lock and passed, with SIGNOFF PASS on all 27 checks, and left
-runs/signoff.csv unchanged. The top's ``--record`` run on the same build (SIGNOFF PASS, 29
+The partition's run found no lock copy beside the clone, so it compared nothing there (N/A).
+A second ``--release`` run of the partition on the same build, with the lock copy in place
+and the renewed record, gave SIGNOFF PASS with 28 checks, the lock included
+(build/signoff_release_lock/scm_tx). The ``--record`` run of the partition on the same build
+also compared the lock and passed, and it left runs/signoff.csv unchanged. The top's ``--record`` run on the same build (SIGNOFF PASS, 29
 checks) renewed its rows: setup slack from T3's -3.7 ps to +11.3 ps, hold from +3.9 to
 +3.5 ps, cell area 4,010.6 to 4,010.9 um2, the rest within rounding.
 
