@@ -261,3 +261,12 @@ databases of both levels are equal byte for byte to the release's; the GDS files
 in their date records. The top's ECO ran its three sessions in turn, with a router peak of
 15.1 GB, where the nested sessions had held 37 GB together. CI (.ci/run from a clean clone of
 346a0c5, empty HOME) passed all 8 steps.
+
+Single call from an empty build
+-------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` call, from a fresh clone of 5553e2b with an
+empty build/ folder (08:54 to 11:09 for both levels' stages and signoff runs), rebuilt both
+levels and gave SIGNOFF PASS at scm_tx (28 checks, the lock included) and at scm (30 checks),
+with the partition's own checks passing. Its partition final database, its top global-route,
+ECO and final databases are equal byte for byte to the release's. The top's own checks were still running when this was written.
