@@ -269,4 +269,4 @@ One ``make signoff SIGNOFF_FLAGS=--release`` call, from a fresh clone of 5553e2b
 empty build/ folder (08:54 to 11:09 for both levels' stages and signoff runs), rebuilt both
 levels and gave SIGNOFF PASS at scm_tx (28 checks, the lock included) and at scm (30 checks),
 with the partition's own checks passing. Its partition final database, its top global-route,
-ECO and final databases are equal byte for byte to the release's. The top's own checks were still running when this was written.
+ECO and final databases are equal byte for byte to the release's. The top's own checks (clamps, IR total, utilization, SLVT, flat timing, VDD_TX cut) passed at 11:31, so the call ended in PASS at both levels.

@@ -10,7 +10,8 @@ at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped
 **Status: release 1.0, signed off at both levels.** Release 1.0 is the build of commit
 22c8893, made by make in a fresh clone from an empty build/ (runs/release.rst, run R1).
 `signoff run --release` gives SIGNOFF PASS at scm_tx and at scm, every own check passes at
-both levels, and the pending list is empty. Later commits add records, docs and a partition
+both levels, and the pending list is empty. A single `make signoff SIGNOFF_FLAGS=--release`
+from an empty build of 5553e2b repeated it, with the same databases. Later commits add records, docs and a partition
 bench that the release does not count. One later commit (346a0c5) changes how the detailed
 route and ECO stages start their sessions, and rebuilding both levels with it gave routed,
 ECO and final databases equal byte for byte to the release's (runs/release.rst, "After the
