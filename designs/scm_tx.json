@@ -2,6 +2,7 @@
   "top": "scm_tx",
   "files": [
     "rtl/scm_pkg.sv",
+    "rtl/scm_clock_gate.sv",
     "rtl/scm_sram_256x32.sv",
     "rtl/scm_sram_128x64.sv",
     "rtl/scm_complex_mac.sv",
@@ -27,7 +28,6 @@
     "top": "scm_tb",
     "files": [
       "rtl/scm_sram_256x64.sv",
-      "rtl/scm_clock_gate.sv",
       "rtl/scm_sync.sv",
       "rtl/scm_clamp.sv",
       "rtl/scm_reset_sync.sv",

@@ -44,6 +44,13 @@ foreach name {scan_enable scan_mode} {
 # on the scan enables released as above. Clock ports are left to the clock tree, and the scan
 # inputs, which have no load before stitching, get theirs from the scan stage.
 buffer_ports -inputs -outputs
+
+# FANOUT LIMIT
+# A data net is held to 32 loads, about 32 fF with its wire, which a BUFx6f drives at SS with
+# the slew of a clock leaf. Repair left the receive array's operand nets with 53 to 56
+# multiplier inputs on one buffer, on its worst setup paths. The limit is set for this session
+# only, because the tie and scan nets that sign-off reads are not data nets.
+set_max_fanout 32 [current_design]
 repair_design
 detailed_placement
 check_placement -verbose

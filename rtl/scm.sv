@@ -230,6 +230,7 @@ module scm (
   scm_gain_banks u_gain_banks (
     .clk           (clk),
     .rst           (rst),
+    .scan_enable   (scan_enable),
     .hold          (hold),
     .reader_valid  (tx_valid),
     .reader_tap    (tx_tap),
@@ -319,6 +320,7 @@ module scm (
   scm_corner_turn u_corner_turn (
     .clk            (clk),
     .rst            (rst),
+    .scan_enable    (scan_enable),
     .hold           (hold),
     .write_valid    (tag_valid),
     .write_half     (tag_half),

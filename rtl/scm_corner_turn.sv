@@ -2,6 +2,7 @@
 module scm_corner_turn (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_enable,
   input  logic        hold,
   // write stage, one word of a tap of parity write_half
   input  logic        write_valid,
@@ -68,12 +69,13 @@ module scm_corner_turn (
     assign write_here = write_enable && write_half == 1'(half);
 
     scm_sram_128x64 u_half (
-      .clk   (clk),
-      .ce    (read_here || write_here),
-      .we    (write_here),
-      .addr  (write_here ? write_address : read_address),
-      .wdata (write_data),
-      .rdata (half_rdata[half])
+      .clk         (clk),
+      .test_enable (scan_enable),
+      .ce          (read_here || write_here),
+      .we          (write_here),
+      .addr        (write_here ? write_address : read_address),
+      .wdata       (write_data),
+      .rdata       (half_rdata[half])
     );
 
     // Checks start once a reset has reached the registers, because a simulation from a

@@ -2,6 +2,7 @@
 module scm_gain_banks (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_enable,
   input  logic        hold,
   // tap reader
   input  logic        reader_valid,
@@ -70,12 +71,13 @@ module scm_gain_banks (
     assign write_here = write_valid && write_bank == 2'(bank);
 
     scm_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (read_here || write_here),
-      .we    (write_here),
-      .addr  (write_here ? write_address : read_address),
-      .wdata (write_data),
-      .rdata (bank_rdata[bank])
+      .clk         (clk),
+      .test_enable (scan_enable),
+      .ce          (read_here || write_here),
+      .we          (write_here),
+      .addr        (write_here ? write_address : read_address),
+      .wdata       (write_data),
+      .rdata       (bank_rdata[bank])
     );
 
     // Checks start once a reset has reached the registers, because a simulation from a

@@ -4,10 +4,7 @@ module scm_side #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  // Clock gates are inserted by synthesis, which connects their test enable to this port.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        hold,
   input  logic        step_valid,
   input  logic [8:0]  step,
@@ -34,12 +31,13 @@ module scm_side #(
   logic [31:0] root_rdata;
 
   scm_sram_256x32 u_root_store (
-    .clk   (clk),
-    .ce    (root_ce),
-    .we    (root_we),
-    .addr  (root_addr),
-    .wdata (root_wdata),
-    .rdata (root_rdata)
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .ce          (root_ce),
+    .we          (root_we),
+    .addr        (root_addr),
+    .wdata       (root_wdata),
+    .rdata       (root_rdata)
   );
 
   // WORKING COPY ACCESS
@@ -110,12 +108,13 @@ module scm_side #(
     assign addr = write_hit ? build_addr : array_addr;
 
     scm_sram_128x64 u_copy (
-      .clk   (clk),
-      .ce    (write_hit || read_hit),
-      .we    (write_hit),
-      .addr  (addr),
-      .wdata (build_data),
-      .rdata (copy_rdata[half])
+      .clk         (clk),
+      .test_enable (scan_enable),
+      .ce          (write_hit || read_hit),
+      .we          (write_hit),
+      .addr        (addr),
+      .wdata       (build_data),
+      .rdata       (copy_rdata[half])
     );
 
     // Checks start once a reset has reached the registers, because a simulation from a

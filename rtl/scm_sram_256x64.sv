@@ -1,6 +1,7 @@
 // Gain bank memory, 256 words of 64 bits.
 module scm_sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,19 @@ module scm_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // The macro is clocked only on the cycles that access it, since its clock pin draws the
+  // same energy on every edge whether ce is set or not.
+  logic gated_clock;
+
+  scm_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gclk        (gated_clock)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clock),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
