@@ -46,12 +46,26 @@ foreach name {scan_enable scan_mode} {
 buffer_ports -inputs -outputs
 
 # FANOUT LIMIT
-# A data net is held to 32 loads, about 32 fF with its wire, which a BUFx6f drives at SS with
-# the slew of a clock leaf. Repair left the receive array's operand nets with 53 to 56
-# multiplier inputs on one buffer, on its worst setup paths. The limit is set for this session
-# only, because the tie and scan nets that sign-off reads are not data nets.
+# A data net is held to 32 loads, because timing repair left the receive array's operand nets
+# with 53 to 56 multiplier inputs on one BUFx6f, on its worst setup paths. The limit is set for
+# this session only, since the tie and scan nets that sign-off reads are not data nets.
 set_max_fanout 32 [current_design]
 repair_design
+
+# The fanout repair builds its trees of BUFx2, which took 32 loads (31 to 42 fF) with 190 to
+# 280 ps of slew and cost the array paths 60 to 100 ps. Each such buffer becomes a BUFx12,
+# which drives that load in about 55 ps of slew at SS, and the paths still short are sized up.
+set fanout_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set fanout_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match fanout* [$inst getName]]} {
+    $inst swapMaster $fanout_master
+    incr fanout_buffers
+  }
+}
+puts "place: $fanout_buffers fanout buffers made BUFx12"
+estimate_parasitics -placement
+repair_timing -setup -sequence sizeup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 read_sdc $sdc_file

@@ -165,6 +165,11 @@ sources.VSS = [
   ["M9", 125.080, 94.800],
 ]
 
+# Release 1.1 aims 15% below release 1.0's 86.8 mW at the sustained workload (run R1).
+[[goal]]
+figure = "power_mw"
+max = 73.8
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

@@ -28,6 +28,10 @@ output_pct = [0, 20]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# Recorded beside the top's power goal, since the top counts the partition's own run.
+[[goal]]
+figure = "power_mw"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
