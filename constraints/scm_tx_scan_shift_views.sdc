@@ -3,6 +3,10 @@ set period 10000
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# Clock network pins are limited to 85 ps of slew, sign-off's 60 ps at TT scaled by the tree
+# cells' slow-to-typical ratio. The timer's slew report leaves this limit out, so the flat
+# timing check judges it at every corner.
+set_max_transition -clock_path 85 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }

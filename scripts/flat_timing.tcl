@@ -10,7 +10,7 @@ set top_out [setting TOP_OUT build/signoff/scm]
 set block_out [setting BLOCK_OUT build/signoff/scm_tx]
 set block_views [setting BLOCK_VIEWS build/scm_tx]
 set sdc_dir [setting SDC_DIR constraints]
-set reference_file $::env(REFERENCE_FILE)
+set reference_file [setting REFERENCE_FILE ""]
 set sdc_files [dict create tx_on scm_tx_on.sdc tx_off scm_tx_off.sdc scan_shift scm_scan_shift.sdc]
 
 proc fail {message} {
@@ -110,14 +110,23 @@ if {$stage eq "reference"} {
     return [list -clock $name -reference_pin $pin]
   }
 
+} elseif {$stage eq "slew"} {
+
+  # CLOCK TREE ONLY
+  # A corner that is not timed only has its clock pin slew read, so the port budgets need no
+  # reference register.
+  proc reference_handler {clock} {
+    list -clock [get_name [sta::get_clock_error clock $clock]]
+  }
+
 } else {
-  fail "STAGE is $stage, not reference or flat"
+  fail "STAGE is $stage, not reference, flat or slew"
 }
 
 proc read_parasitics {} {
   set spef [need_file $::top_out/parasitics/$::corner.spef]
   read_spef $spef
-  if {$::stage eq "flat"} {
+  if {$::stage ne "reference"} {
     read_spef -path [get_full_name $::partition] [need_file $::block_out/parasitics/$::corner.spef]
   }
 }
@@ -196,6 +205,8 @@ if {[catch {
   fail "tool error while reading the constraints: $message"
 }
 
+set partition_prefix [get_full_name $partition]/
+
 if {$stage eq "reference"} {
   close $reference_out
   file rename -force $reference_file.part $reference_file
@@ -203,10 +214,100 @@ if {$stage eq "reference"} {
   exit 0
 }
 
+# CLOCK PIN SLEW
+# Every pin of the clock network of both levels (buffers, gates, muxes, register and macro
+# clock pins) is held to each limit whose clock reaches it. A Liberty clock input that the
+# network does not reach has no slew to judge, so it fails the run, except in the partition
+# while VDD_TX is off.
+sta::find_delays
+set slew_over 0
+set slew_unjudged 0
+if {$clock_slew_limits ne {}} {
+  set partition_off [expr {$mode eq "tx_off"}]
+  set counts [dict create pins 0 partition 0 register 0 gate 0 buffer 0 macro 0 other 0 unclocked 0 unread 0]
+  set worst {}
+  foreach inst [sta::network_leaf_instances] {
+    set cell [get_property $inst ref_name]
+    if {[string match fakeram* $cell]} {
+      set kind macro
+    } elseif {[get_property $inst is_clock_gate]} {
+      set kind gate
+    } elseif {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+      set kind buffer
+    } else {
+      set kind other
+    }
+    set inside [string match $partition_prefix* [get_full_name $inst]]
+    foreach pin [get_pins -of_objects $inst] {
+      if {![sta::is_clock $pin]} {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]
+            && !($inside && $partition_off)} {
+          dict incr counts unclocked
+          puts "CLOCK_SLEW unclocked: [get_full_name $pin] ($cell)"
+        }
+        continue
+      }
+      dict incr counts pins
+      if {$inside} {
+        dict incr counts partition
+      }
+      dict incr counts [expr {$kind eq "other" && [get_property $pin is_register_clock] ? "register" : $kind}]
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+      set vertex [lindex [$pin vertices] 0]
+      if {[$vertex slew rise max] <= 0 && [$vertex slew fall max] <= 0} {
+        dict incr counts unread
+        puts "CLOCK_SLEW unread: [get_full_name $pin] ($cell)"
+        continue
+      }
+      set pin_worst {}
+      foreach limit $clock_slew_limits {
+        lassign $limit clock edges seconds
+        if {$clock ne "*" && $clock ni $clocks} continue
+        foreach edge $edges {
+          set slew [$vertex slew $edge max]
+          if {$pin_worst eq {} || $seconds - $slew < [lindex $pin_worst 0]} {
+            set pin_worst [list [expr {$seconds - $slew}] [get_full_name $pin] $slew $seconds]
+          }
+        }
+      }
+      if {$pin_worst eq {}} continue
+      if {[lindex $pin_worst 0] < 0} {
+        incr slew_over
+        puts [format "CLOCK_SLEW over: %s %.1f ps, limit %.1f ps, cell %s, net %s" [lindex $pin_worst 1] \
+          [expr {[lindex $pin_worst 2] * 1e12}] [expr {[lindex $pin_worst 3] * 1e12}] $cell \
+          [get_full_name [$pin net]]]
+      }
+      if {$worst eq {} || [lindex $pin_worst 0] < [lindex $worst 0]} {
+        set worst $pin_worst
+      }
+    }
+  }
+  if {$worst eq {}} {
+    fail "no clock network pin under a -clock_path limit in $mode at $corner"
+  }
+  lassign $worst margin name slew seconds
+  puts [format "CLOCK_SLEW %s %s worst %.1f ps limit %.1f ps at %s pins %d partition %d registers %d gates %d buffers %d macros %d other %d unclocked %d unread %d over %d" \
+    $mode $corner [expr {$slew * 1e12}] [expr {$seconds * 1e12}] $name {*}[dict values $counts] $slew_over]
+  set slew_unjudged [expr {[dict get $counts unclocked] + [dict get $counts unread]}]
+} else {
+  puts "CLOCK_SLEW $mode $corner no limit"
+}
+
+proc judge_slew {} {
+  if {$::slew_over || $::slew_unjudged} {
+    fail "$::slew_over clock pins over their slew limit and $::slew_unjudged not judged in $::mode at $::corner"
+  }
+}
+
+if {$stage eq "slew"} {
+  judge_slew
+  puts "FLAT PASS: clock pin slew of $mode at $corner"
+  exit 0
+}
+
 # PORT REFERENCES
 # The reference register's arrival here against the top's own run, and the old reference, the
 # mean over the registers of both levels, for comparison.
-set partition_prefix [get_full_name $partition]/
 dict for {clock reference} $references {
   lassign $reference pin_name top_mean top_arrival
   if {$pin_name eq "-"} {
@@ -277,57 +378,8 @@ lassign [dict get $totals hold] hold_count hold
 puts [format "SUMMARY %s %s setup %s ps violating %d hold %s ps violating %d" $mode $corner \
   [ps $setup] $setup_count [ps $hold] $hold_count]
 
-# CLOCK PIN SLEW
-# Every pin of the clock network (buffers, gates, muxes and register clock pins) against each
-# limit whose clock reaches it.
-set slew_over 0
-if {$clock_slew_limits ne {}} {
-  set pins 0
-  set worst {}
-  foreach inst [sta::network_leaf_instances] {
-    foreach pin [get_pins -of_objects $inst] {
-      if {![sta::is_clock $pin]} continue
-      incr pins
-      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-      set vertex [lindex [$pin vertices] 0]
-      set pin_worst {}
-      foreach limit $clock_slew_limits {
-        lassign $limit clock edges seconds
-        if {$clock ne "*" && $clock ni $clocks} continue
-        foreach edge $edges {
-          set slew [$vertex slew $edge max]
-          if {$pin_worst eq {} || $seconds - $slew < [lindex $pin_worst 0]} {
-            set pin_worst [list [expr {$seconds - $slew}] [get_full_name $pin] $slew $seconds]
-          }
-        }
-      }
-      if {$pin_worst eq {}} continue
-      if {[lindex $pin_worst 0] < 0} {
-        incr slew_over
-        if {$slew_over <= 5} {
-          puts [format "CLOCK_SLEW over: %s %.1f ps, limit %.1f ps" [lindex $pin_worst 1] \
-            [expr {[lindex $pin_worst 2] * 1e12}] [expr {[lindex $pin_worst 3] * 1e12}]]
-        }
-      }
-      if {$worst eq {} || [lindex $pin_worst 0] < [lindex $worst 0]} {
-        set worst $pin_worst
-      }
-    }
-  }
-  if {$worst eq {}} {
-    fail "no clock network pin under a -clock_path limit in $mode at $corner"
-  }
-  lassign $worst margin name slew seconds
-  puts [format "CLOCK_SLEW %s %s worst %.1f ps limit %.1f ps at %s pins %d over %d" $mode $corner \
-    [expr {$slew * 1e12}] [expr {$seconds * 1e12}] $name $pins $slew_over]
-} else {
-  puts "CLOCK_SLEW $mode $corner no limit"
-}
-
 if {$setup_count || $hold_count} {
   fail "$setup_count setup and $hold_count hold endpoints violate in $mode at $corner"
 }
-if {$slew_over > 0} {
-  fail "$slew_over clock pins over their slew limit in $mode at $corner"
-}
+judge_slew
 puts "FLAT PASS: $mode at $corner"

@@ -167,14 +167,18 @@ if [ "$level" = scm ]; then
     fi
   fi
 
+  # The runner's exit status has one bit for each item, 1 for timing and 2 for clock slew.
   if wanted flat_timing; then
-    run flat_timing env TOP_OUT="$top_signoff" BLOCK_OUT="$partition_signoff" FLAT_DIR="$logs/flat_timing" \
-      scripts/flat_timing.sh
+    run flat_timing env TOP_OUT="$top_signoff" BLOCK_OUT="$partition_signoff" \
+      BLOCK_VIEWS="$(dirname "$partition_db")" FLAT_DIR="$logs/flat_timing" scripts/flat_timing.sh
     status=$?
-    judge flat_timing flat_timing $status
-
-    # The runner's exit status covers both items, so the slew item goes by its own line alone.
-    judge clock_slew clock_slew 0 "$logs/flat_timing.log"
+    if [ "$status" -gt 3 ]; then
+      timing_status=$status slew_status=$status
+    else
+      timing_status=$((status & 1)) slew_status=$((status >> 1))
+    fi
+    judge flat_timing flat_timing $timing_status
+    judge clock_slew clock_slew $slew_status "$logs/flat_timing.log"
   else
     not_run clock_slew
   fi
