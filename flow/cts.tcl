@@ -19,28 +19,24 @@ source flow/platform.tcl
 rename read_liberty {}
 rename read_liberty_one read_liberty
 
+# CLOCK PATH SLEW LIMIT
+# The timer keeps a clock's -clock_path transition limit but cannot report it, so the limit is
+# noted here as the SDC sets it.
+set clock_path_limits {}
+rename sta::set_slew_limit_clk sta::set_slew_limit_clk_one
+proc sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
+  if {$path_type eq "clk" && $min_max eq "max"} {
+    dict set ::clock_path_limits [sta::get_name $clock] $slew
+  }
+  sta::set_slew_limit_clk_one $clock $rise_fall $path_type $min_max $slew
+}
+
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${design}_tx_on.sdc"}]
 read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(BUILD)/reports
-
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the
-# registers. Their clock pins are taken off the clock net here and joined to the register tree
-# after it is built.
-set root_net [[$block findBTerm clk] getNet]
-set held_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] ne $root_net} {
-    error "cts: [$inst getName] is not clocked straight from clk"
-  }
-  $pin disconnect
-  lappend held_pins $pin
-}
 
 # GROUPS BY LOCATION
 # Items are {object x y name}. A set with more items than the limit, or wider plus taller than the
@@ -107,8 +103,11 @@ proc clock_input {inst} {
 
 # The port that clocks a net or a driver, found through the buffers and gates above it.
 proc net_port {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set net [[clock_input [$driver getInst]] getNet]
+  }
+  if {$net eq "NULL" || [$net getBTerms] eq ""} {
+    return ""
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
@@ -132,6 +131,44 @@ proc register_ports {} {
 
 set ports_before [register_ports]
 
+# SRAM CLOCK GATES
+# Each SRAM is clocked through the gate in its wrapper, which becomes its tap. The tree builder
+# would put the gates on a macro tree of their own, balanced apart from the registers, so they are
+# taken off the clock net here and joined to the register tree after it is built. Each gate is
+# placed beside the pin and raised to ICGx5, which drives the 25 fF pin in about 55 ps of slew at
+# SS. ICGx8DC gave 35 ps, but its enable setup is 40 ps longer, which left the root store's ENA
+# with 3 ps in the partition, and its CLK pin loads the tree with 5.7 fF against 2.1.
+set root_net [[$block findBTerm clk] getNet]
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]
+      || [[[$driver getInst] findITerm CLK] getNet] ne $root_net || [llength [input_loads $net]] != 1} {
+    error "cts: [$inst getName] is not clocked alone through a clock gate on clk"
+  }
+  set gate [$driver getInst]
+  $gate swapMaster $sram_gate_master
+  $net setSigType CLOCK
+  [$gate findITerm CLK] disconnect
+
+  # The pin lies on one long edge of the macro. The gate goes just outside it, and legalizing
+  # then moves it to the first free site.
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set width [$sram_gate_master getWidth]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set gate_x [expr {[$box xMin] - $width}]
+  } else {
+    set gate_x [$box xMax]
+  }
+  place_at $gate [list [expr {round($gate_x)}] [expr {round($pin_y - [$sram_gate_master getHeight] / 2)}]]
+  lappend sram_gates $gate
+}
+
 # New nets never take the name of a new cell, since a Verilog netlist cannot hold both.
 
 # CLOCK GATES AT THEIR REGISTERS
@@ -146,7 +183,7 @@ set gate_group_limit 16
 set gate_group_span [expr {20 * $dbu}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lappend gates $inst
   }
 }
@@ -265,9 +302,11 @@ foreach name {scan_enable scan_mode} {
   buffer_tree $name
 }
 
-# Each gate's enable now reaches its copies too.
+# Each gate's enable now reaches its copies too. The copies are legalized before the tree, since
+# the builder leaves one of two sinks on the same point unclocked (a gate copy at the top).
 estimate_parasitics -placement
 repair_design
+detailed_placement
 
 # TREE
 # Only the root nets are given to the builder, so that it treats every clock gate as a sink
@@ -415,34 +454,22 @@ foreach driver $emptied {
 }
 puts "cts: $leaf_copies leaf buffers added for registers outside gates, [llength $emptied] emptied buffers removed"
 
-# MACRO CLOCK TAPS
-# Each SRAM clock pin loads 25 fF, too much to share a leaf with registers, so every SRAM gets a
-# BUFx12 of its own beside the pin. It is fed from the net ahead of the nearest last-level
-# driver, so that the SRAM is clocked one stage below the tree's last level, as the registers
-# are.
+# SRAM TAPS
+# Each SRAM gate is fed from the net ahead of the nearest last-level driver, so that the SRAM is
+# clocked one stage below the tree's last level, as the registers are.
 set drivers {}
 foreach driver [last_level] {
   if {[clock_port $driver] eq "clk"} {
     lappend drivers $driver
   }
 }
-if {$held_pins ne "" && $drivers eq ""} {
+if {$sram_gates ne "" && $drivers eq ""} {
   error "cts: no last-level driver of clk to clock the SRAMs from"
 }
-set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach pin $held_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set feed [[clock_input [nearest $drivers [list $pin_x $pin_y]]] getNet]
-  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  place_at $buffer [list [expr {round($pin_x)}] [expr {round($pin_y)}]]
-  puts "cts: [[$pin getInst] getName] clocked by [$buffer getName] from [$feed getName]"
-  incr index
+foreach gate $sram_gates {
+  set feed [[clock_input [nearest $drivers [lrange [$gate getLocation] 0 1]]] getNet]
+  [$gate findITerm CLK] connect $feed
+  puts "cts: [$gate getName] fed from [$feed getName]"
 }
 
 # LEGALIZE
@@ -466,12 +493,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-# Clock pins are held to the sign-off limit of 60 ps, which the SDC leaves out. Every input pin
-# on a clock net counts: buffers, gates, registers and macros.
+# CLOCK PIN SLEWS
+# Every input pin on a clock net counts: buffers, gates, registers and macros. The stage's own
+# target is 60 ps at SS, and it fails over the SDC's -clock_path limit.
 proc clock_slews {limit} {
   set over 0
   set worst 0.0
   set worst_pin ""
+  set kinds {}
   foreach net [sta::find_all_clk_nets] {
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
       if {[get_property $pin direction] ne "input"} continue
@@ -483,9 +512,46 @@ proc clock_slews {limit} {
         set worst $slew
         set worst_pin [get_full_name $pin]
       }
+      set kind [pin_kind [sta::sta_to_db_pin $pin]]
+      if {![dict exists $kinds $kind] || $slew > [lindex [dict get $kinds $kind] 0]} {
+        dict set kinds $kind [list $slew [get_full_name $pin]]
+      }
     }
   }
-  return [list $over $worst $worst_pin]
+  return [list $over $worst $worst_pin $kinds]
+}
+
+proc pin_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    return $master
+  } elseif {[is_register $inst]} {
+    return registers
+  } elseif {[string match ICG* $master]} {
+    return "clock gates"
+  } elseif {[string match clock_leaf_copy_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    return "leaf buffers"
+  }
+  return "tree buffers"
+}
+
+# The smallest -clock_path limit over the clocks. A clock without one stops the stage, since its
+# tree would go unchecked.
+proc clock_path_limit {} {
+  set limit ""
+  foreach clock [sta::all_clocks] {
+    if {[$clock is_virtual]} continue
+    set name [sta::get_name $clock]
+    if {![dict exists $::clock_path_limits $name]} {
+      error "cts: the SDC sets no -clock_path transition limit on $name"
+    }
+    set value [sta::time_sta_ui [dict get $::clock_path_limits $name]]
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+    }
+  }
+  return $limit
 }
 
 proc report_stage {path title} {
@@ -499,8 +565,12 @@ proc report_stage {path title} {
   puts $report "capacitance violations [sta::max_capacitance_violation_count]"
   lassign [clock_slews 60] over worst worst_pin
   puts $report [format "clock pins over 60 ps %d, worst %.1f ps at %s" $over $worst $worst_pin]
+  set limit [clock_path_limit]
+  lassign [clock_slews $limit] over
+  puts $report [format "clock pins over the SDC's %.1f ps %d" $limit $over]
   close $report
 }
+
 # TREE REPORT
 # Clock arrival at every register, SRAM clock pin and partition clock pin, midway between early
 # and late as the sign-off SDC helper takes it, by clock and corner.
@@ -670,6 +740,79 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 estimate_parasitics -placement
 puts "cts: $raised late branches fed one level up"
 
+# Cells between a net and its clock port.
+proc depth {net} {
+  set count 0
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set net [[clock_input [$driver getInst]] getNet]
+    incr count
+  }
+  return $count
+}
+
+proc distance_to {net xy} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [distance $x $y {*}$xy]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Of the tree nets at the depth of the given net, the one that passes nearest to a point. A delay
+# chain has a single load and is left out.
+proc nearest_branch {net xy} {
+  set level [depth $net]
+  set best [list [distance_to $net $xy] $net]
+  foreach inst [$::block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set other [[$inst findITerm Y] getNet]
+    if {$other eq "NULL" || [$other getSigType] ne "CLOCK" || [llength [input_loads $other]] < 2} continue
+    if {[depth $other] != $level || [net_port $other] ne [net_port $net]} continue
+    set distance [distance_to $other $xy]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $other]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# SRAM taps aim 20 ps ahead of the mean, measured at the SRAM pin behind its gate. The SRAMs
+# need 50 ps of hold at every corner, while their inputs had about 80 ps of setup to spare. A
+# gate whose SRAM lands late is fed one level further up until it is early, and an early one
+# gets delay buffers ahead of its CLK. One level up is the branch at that depth that passes
+# nearest to the gate, because the parent of the gate's own leaf could lie 50 um away, and its
+# wire gave the H-tree's pins 70 ps of slew. The SRAMs are balanced ahead of the registers,
+# because a gate fed from an H-tree net loads it and made its registers later.
+set sram_lead 20e-12
+set clk_mean [lindex [dict get [driver_offsets] clk] 0]
+foreach gate $sram_gates {
+  set pin [lindex [input_loads [[$gate findITerm GCLK] getNet]] 0]
+  set input [$gate findITerm CLK]
+  set early [expr {$clk_mean - $sram_lead - [arrival_at $pin SS]}]
+  set raised 0
+  while {$early < -$delay_step / 2} {
+    set feed_driver [[$input getNet] getFirstOutput]
+    if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} break
+    set up [[[$feed_driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect [nearest_branch $up [lrange [$gate getLocation] 0 1]]
+    estimate_parasitics -placement
+    set early [expr {$clk_mean - $sram_lead - [arrival_at $pin SS]}]
+    incr raised
+  }
+  set count [expr {max(0, [steps_for $early])}]
+  if {$count > 0} {
+    delay_input $gate $count
+  }
+  puts [format "cts: %s clocked %.1f ps before its aim, fed %d levels up, %d delay buffers added" \
+    [[$pin getInst] getName] [sta::time_sta_ui $early] $raised $count]
+}
+estimate_parasitics -placement
+
 set clock_means {}
 dict for {clock offsets} [driver_offsets] {
   dict set clock_means $clock [lindex $offsets 0]
@@ -679,30 +822,6 @@ dict for {clock offsets} [driver_offsets] {
       delay_input $driver $count
     }
   }
-}
-
-# SRAM taps aim 20 ps ahead of the mean. The SRAMs need 50 ps of hold at every corner, while
-# their inputs had about 80 ps of setup to spare. A tap that lands late is fed one level
-# further up first.
-set sram_lead 20e-12
-set clk_mean [dict get $clock_means clk]
-foreach inst [$block getInsts] {
-  if {![string match macro_clock_buffer_* [$inst getName]]} continue
-  set pin [lindex [input_loads [[$inst findITerm Y] getNet]] 0]
-  set early [expr {$clk_mean - $sram_lead - [arrival_at $pin SS]}]
-  set feed_driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$early < -$delay_step / 2 && $feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
-    set input [$inst findITerm A]
-    $input disconnect
-    $input connect [[[$feed_driver getInst] findITerm A] getNet]
-    estimate_parasitics -placement
-    set early [expr {$clk_mean - $sram_lead - [arrival_at $pin SS]}]
-  }
-  set count [expr {max(0, [steps_for $early])}]
-  if {$count > 0} {
-    delay_input $inst $count
-  }
-  puts [format "cts: %s clocked %.1f ps before its aim, %d delay buffers added" [[$pin getInst] getName] [sta::time_sta_ui $early] $count]
 }
 
 # PARTITION CLOCK
@@ -719,7 +838,7 @@ if {$design eq "scm"} {
       set partition_pin [$inst findITerm clk]
     }
   }
-  set target [expr {$clk_mean - $partition_latency * 1e-12}]
+  set target [expr {[dict get $clock_means clk] - $partition_latency * 1e-12}]
   set partition_gate [[[$partition_pin getNet] getFirstOutput] getInst]
   set late [expr {[arrival_at $partition_pin SS] - $target}]
   while {$late > $delay_step / 2} {
@@ -840,7 +959,46 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
       [sta::time_sta_ui $mean] [sta::time_sta_ui $worst] $worst_pin]
   }
 }
+
+# SRAM GATES AND INPUTS
+# A gate's ENA carries the same ce logic as its SRAM's ce_in, but it is checked at the gate's CLK,
+# so it loses the gate's delay on top of the SRAM's lead.
+foreach gate $sram_gates {
+  set enable [get_pins [$gate getName]/ENA]
+  set macro [[lindex [input_loads [[$gate findITerm GCLK] getNet]] 0] getInst]
+  set slacks {}
+  foreach {side corner} {max SS max FF min SS min FF} {
+    set path [lindex [find_timing_paths -to $enable -path_delay $side -scenes $corner] 0]
+    if {$path eq ""} {
+      error "cts: [get_full_name $enable] is not timed"
+    }
+    lappend slacks [sta::time_sta_ui [$path slack]]
+  }
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set path [lindex [find_timing_paths -to $inputs -path_delay min -scenes FF] 0]
+  if {$path eq ""} {
+    error "cts: the inputs of [$macro getName] are not timed"
+  }
+  puts $report [format "gate %s ENA setup SS %.1f FF %.1f, hold SS %.1f FF %.1f ps; SRAM inputs hold FF %.1f ps at %s" \
+    [$gate getName] {*}$slacks [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+}
+
+# CLOCK PIN SLEW LIMIT
+set limit [clock_path_limit]
+lassign [clock_slews $limit] over worst worst_pin kinds
+dict for {kind found} $kinds {
+  puts $report [format "clock slew SS %-16s worst %5.1f ps at %s" $kind {*}$found]
+}
 close $report
+puts [format "cts: worst clock pin slew at SS %.1f ps at %s, limit %.1f ps" $worst $worst_pin $limit]
+if {$over} {
+  error "cts: $over clock pins over the SDC's clock path limit of $limit ps"
+}
 
 write_db $::env(BUILD)/6_cts.odb
 save_picture $::env(BUILD)/reports/6_cts.png -display_option {Nets/Power false} -display_option {Nets/Ground false}
