@@ -45,25 +45,98 @@ foreach name {scan_enable scan_mode} {
 # inputs, which have no load before stitching, get theirs from the scan stage.
 buffer_ports -inputs -outputs
 
-# FANOUT LIMIT
-# A data net is held to 32 loads, because timing repair left the receive array's operand nets
-# with 53 to 56 multiplier inputs on one BUFx6f, on its worst setup paths. The limit is set for
-# this session only, since the tie and scan nets that sign-off reads are not data nets.
-set_max_fanout 32 [current_design]
 repair_design
 
-# The fanout repair builds its trees of BUFx2, which took 32 loads (31 to 42 fF) with 190 to
-# 280 ps of slew and cost the array paths 60 to 100 ps. Each such buffer becomes a BUFx12,
-# which drives that load in about 55 ps of slew at SS, and the paths still short are sized up.
+# FANOUT LIMIT
+# Data nets are held to 32 loads, because timing repair left the receive array's operand nets
+# with 53 to 56 multiplier inputs on one BUFx6f, on its worst setup paths. repair_design with a
+# fanout limit built BUFx2 trees (up to 280 ps of slew, 60 to 100 ps lost on the array paths),
+# left a net of 58 loads, and the tree stage's repair removed half of its buffers again. Each
+# net over the limit is therefore cut here by location into groups of up to 32, each driven by
+# a BUFx12 at its middle (about 55 ps of slew at SS), and these buffers are marked dont_touch so
+# that later repair keeps them. Before the tree, clock nets are driven by ports or gates, so
+# they are left alone with the scan enable, scan mode and tie nets.
+set fanout_limit 32
 set fanout_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set fanout_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match fanout* [$inst getName]]} {
-    $inst swapMaster $fanout_master
-    incr fanout_buffers
+
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
   }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
 }
-puts "place: $fanout_buffers fanout buffers made BUFx12"
+
+proc is_data_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match TIE* $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getName] in {scan_enable scan_mode}} {
+        return 0
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {SE SI}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit || ![is_data_net $net]} continue
+  set items [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [expr {round($x)}] [expr {round($y)}]
+  }]
+  foreach group [split_by_location $items $fanout_limit] {
+    set buffer [odb::dbInst_create $block $fanout_master fanout_buffer_$split_buffers]
+    set branch [odb::dbNet_create $block fanout_net_$split_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set x 0
+    set y 0
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $branch
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "place: $split_nets data nets over $fanout_limit loads cut by $split_buffers BUFx12"
+
+# Paths still short after the cuts are sized up.
 estimate_parasitics -placement
 repair_timing -setup -sequence sizeup -skip_last_gasp
 detailed_placement
