@@ -1,5 +1,6 @@
 # ECO_REPAIR is set for the session below that routes the nets at the reroute's markers again,
-# and ECO_ROUND for a later round of repair; both start from the rerouted database.
+# and ECO_ROUND for a later round of repair; both start from the rerouted database. ECO_WHOLE
+# makes a later round reroute every net, as the first does.
 set repair [info exists ::env(ECO_REPAIR)]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set last_round 3
@@ -293,8 +294,11 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/9_co
 # (DRT-1231) on nets that the patch did not touch. Every signal wire is therefore removed and
 # the whole design is routed again on its guides, the untouched nets on their old ones. Later
 # rounds patch a few cells and remove only the touched nets' wires, so that the rest keeps its
-# timing.
-if {$round == 1} {
+# timing. A later round that stops on DRT-1231 all the same (a flop's SE pin beside a resized
+# cell, in the partition's second round) is made again in a new session from the same
+# database, with every wire removed as in the first round.
+set whole [expr {$round == 1 || [info exists ::env(ECO_WHOLE)]}]
+if {$whole} {
   set rerouted [$block getNets]
 } else {
   set rerouted [dict values $touched]
@@ -305,7 +309,14 @@ foreach net $rerouted {
   }
 }
 puts "eco: [llength $rerouted] nets to route in round $round"
-detailed_route -output_drc $drc_file -verbose 1
+if {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+  if {$whole || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: round $round stopped on a pin without access point, made again with every net rerouted"
+  next_session "ECO_ROUND=$round ECO_WHOLE=1"
+  exit
+}
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
