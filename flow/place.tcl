@@ -101,6 +101,7 @@ proc is_data_net {net} {
 
 set split_nets 0
 set split_buffers 0
+set split_cells {}
 foreach net [$block getNets] {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -129,12 +130,18 @@ foreach net [$block getNets] {
     }
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend split_cells $buffer
     incr split_buffers
   }
   incr split_nets
 }
 puts "place: $split_nets data nets over $fanout_limit loads cut by $split_buffers BUFx12"
+
+# global_connect leaves dont_touch cells alone, so the buffers get their supplies first.
+global_connect
+foreach buffer $split_cells {
+  $buffer setDoNotTouch 1
+}
 
 # Paths still short after the cuts are sized up.
 estimate_parasitics -placement
