@@ -277,3 +277,118 @@ Cases that gave no finding: a group of 16 registers over a 19.3 um span (25 ps o
 farthest clock pin), the farthest register of the gain zone (u_gain_port.input_data[57]_reg,
 253 um from the pin, within 2 ps of the mean), and tx_off, where the closed transmit clock gate
 holds the partition's clk pin low and the top's tree is unchanged.
+
+Release 1.0 findings
+--------------------
+
+Two findings on the signed-off release 1.0 (run R1) were folded into the rebuild of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - The SDCs set no clock-path transition limit, and the top's H-tree drove leaf buffer
+       inputs with 60 to 80 ps of slew at SS. Sign-off judges only register clock pins, at TT.
+     - medium
+     - Done: every mode's SDC sets ``set_max_transition -clock_path 85`` (plan, "Clock slew
+       limit"), the tree stage fails on a clock network pin over it, and the flat timing
+       check reads every clock network pin of both levels at SS, TT and FF in every mode.
+     - own check clock_slew in make signoff (9 runs, 7,103 pins on release 1.0, worst
+       70.5 ps); tree stage report
+   * - R-2
+     - The receive array's worst setup paths crossed one BUFx6f driving 53 to 56 multiplier
+       inputs, behind a leaf about 20 ps late, and met timing by 11.3 ps only.
+     - medium
+     - Done: placement cuts every data net over 32 loads by location into groups of up to 32,
+       each driven by a BUFx12 at its middle and marked dont_touch so that later repair keeps
+       it, and paths still short are sized up (flow/place.tcl). repair_design's own fanout
+       repair was tried first and left BUFx2 trees with up to 280 ps of slew, one 58-load net,
+       and a 59-load net after the tree stage's repair removed half of its buffers.
+     - placement report of each level (receive array paths, nets over 32 loads)
+
+Release 1.1 review
+------------------
+
+The changed sections of the plan ("Word layout", "Clocks", "Clock tree", "Modes", "Power" and the
+last row of "RTL freeze"), the wrapper clock gates and the clock tree and placement stages were
+worked through on the trial partition at the tree stage (placement parasitics) and on the release
+1.0 databases of the top. Figures are at SS unless FF is named. The trial top had not reached the
+tree stage, so figures for the top come from release 1.0, corrected by the offset measured on the
+trial partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The enable budget rests on "about 80 ps of setup to spare" at the macro inputs and names
+       the partition's root store as the worst case. On the trial partition a gate's ENA has 61 ps
+       less than its macro's ce_in (root store: ce_in 99.5 ps, ENA 38.6 ps, because the gate's
+       CLK leads the macro by 55.4 ps of ICGx5 delay plus 3.1 ps of wire and its setup is 55.6 ps
+       against the macro's 50 ps). At the top of release 1.0, gain bank 3's ce_in had 53.4 ps at
+       the tree stage and 93.1 ps on the routed layout. Its path runs from
+       u_gain_port.waiting_valid_reg through the arbiter's grant (757 ps of logic). That bank's
+       ENA therefore comes out near -8 ps before setup repair and near +32 ps routed. The stage
+       only reports the ENA slacks and never fails on them.
+     - medium
+     - Done in part: "Power" names the gain bank enable as the worst and gives its budget.
+       The tree stage still only reports the gate lines, because an enable is an ordinary
+       setup check that the repairs after the tree and the ECO rounds mend like any other, and
+       sign-off judges it on the routed layout. The gain port was not changed, since the
+       routed enable slack did not call for it (release 1.1 record).
+     - gate lines of the top's tree stage report, sign-off setup at SS (clock gating checks) on
+       the routed top
+   * - P2
+     - The "Power" section gives the gate area as "twelve gates (ICGx8DC, 2.9 um2 each), 35 um2".
+       The tree stage raises every SRAM gate to ICGx5 (as the trial shows), which is
+       1.188 x 0.27 um (0.32 um2) in the kit's LEF, so the twelve gates take 3.8 um2. An ICGx8DC
+       is 2.592 x 0.27 um (0.70 um2). The section also says that the gate takes the place of the
+       BUFx12 tap. In the trial all three partition gates were fed one level up from H-tree nets
+       (clkbuf_2_3_0_clk with 20 loads for the root store) and sit 11.2 to 16.4 ps ahead of the
+       mean (9.9 to 12.7 ps at FF) rather than 20 ps. That is within the stated 12 ps window, but
+       it is not the tap's place.
+     - low
+     - Done: "Power" gives ICGx5 and 3.8 um2, and says that the balance step feeds most gates
+       one level further up. The plan gives 53 ps of slew and about 55 ps of delay for the
+       ICGx5 into the 25 fF pin. The stage's comment still says 55 ps of slew; it was left as
+       it is, because an edit would rerun the stage after the release build had started.
+     - design area line and SRAM lines of each level's tree report
+
+Cases that gave no finding:
+
+- Reads. Hold cycles repeat the last issued read at the gain banks, the corner-turn halves and
+  the working copies (last_read in the root array). The interpolator takes root data only on
+  read_valid, the cycle after read_issue. Bank writes are refused while the bank repeats a read
+  in a hold cycle. No reader uses read data after a cycle without ce, so the held data of a
+  gated macro is never seen.
+- Resets and power. The registers that form ce are reset, so ce is low in every reset and the
+  first access after a reset opens its gate through the latch in the low phase. The three
+  partition gates lie in PD_TX, take SE from the partition's existing scan_enable input and
+  drive only its own macros, so the clamp list is unchanged.
+- Scan. The partition's chains keep 546, 545 and 545 flops, and SE opens every SRAM gate in
+  shift.
+- Hold. ENA hold at FF is 109.5 to 131.3 ps, because the gate's clock leads. SRAM input hold at
+  FF is 5.2 to 6.1 ps after repair.
+- Slew. ICGx5 has an SS/TT rise ratio of 1.52 at 36.1 fF, so 85 ps at SS stays under 60 ps at
+  TT. At 60 ps of TT rise, the TT fall of each tree cell is 47 to 51 ps. The worst clock pin of
+  the partition is 58.6 ps (leaf input).
+- Fanout. 53 nets got 124 buffers (123 made BUFx12, about 20 um2 more than BUFx2). The partition
+  is at 59% when placed and 61% after the tree.
+- Skew. The partition's mean is 204.4 ps with 23.5 ps of skew (budget 240 ps and 35 ps).
+- Power. The macro's clock energy is 1.345 pJ over the whole slew index (9 to 227 ps), so the
+  gate's slower edge does not change the prediction.
+
+Not worked: the trial top's tree (it had not been built), TT and FF slews at the top, any routed
+1.1 database and the gate-level simulations.

@@ -136,6 +136,12 @@ write overwrites the word, read data are unknown after a cycle without ce_in, an
 an unknown address or enable makes the whole array unknown. Read data are used only in the
 cycle after an enabled read.
 
+Each macro is clocked through its own clock gate in its wrapper, enabled by the macro's ce
+(ce_in stays connected as well) and opened by scan_enable in shift. The macro therefore sees
+no clock edge in a cycle without ce, and its read data keep their last value instead of
+turning unknown, which the design never reads either way. The gate is the macro's clock tap
+("Clock tree") and its enable is timed by the gate's clock gating check.
+
 Tap schedule
 ------------
 
@@ -427,14 +433,24 @@ of 16 within 20 um, fed from the net ahead of the nearest last-level driver of t
 (one leaf a net), since the builder drove some of them straight from an H-tree buffer 50 um
 away (106 ps of slew). The stage fails if any register ends on another clock port than before the tree.
 
-SRAMs. The SRAMs' clock pins (25 fF each) are taken off the tree before it is built, and each
-gets a BUFx12 at its pin fed from the net ahead of the nearest last-level driver. Its aim is
-20 ps ahead of the registers' mean: the SRAM needs 50 ps of hold at every corner, while its
-inputs had about 80 ps of setup to spare.
+SRAMs. Each SRAM is clocked through the clock gate in its wrapper, and that gate is its tap.
+The gates are taken off the tree before it is built, raised to ICGx5 and placed just outside
+the macro's clock pin edge (about 3.5 um from the pin). After the tree each gate is fed from
+the net ahead of the nearest last-level driver. ICGx5 drives the 25 fF pin in about 53 ps of
+slew at SS and loads the tree with 2.1 fF. ICGx8DC drives it in 35 ps, but its enable setup
+is about 40 ps longer and left the partition's root store enable with 3 ps. The aim at the
+SRAM pin, behind its gate, is 20 ps ahead of the registers' mean: the SRAM needs 50 ps of hold
+at every corner, while its inputs had about 80 ps of setup to spare. A gate's enable is the
+SRAM's ce, checked at the gate's clock pin by the ICG's clock gating check, so it has the
+period less the gate's delay and the SRAM's lead. The stage fails if an SRAM is not clocked
+alone through a gate on clk, and reports each gate's enable slack and the SRAM inputs' hold.
 
-Balance. After the tree, every last-level driver whose registers are early against their
-clock's mean at SS gets delay buffers (BUFx12, about 25 ps each) ahead of it, and so does
-every SRAM tap. A late tap is first fed one level further up, and so is the highest buffer of
+Balance. The SRAM gates are balanced first, because a gate fed from an H-tree net loads it
+and makes that net's registers later. A gate whose SRAM lands late is fed one level further
+up, from the branch at that depth that passes nearest to the gate, until it is early, and an
+early one gets delay buffers ahead of its clock pin. After that, every last-level driver whose
+registers are early against their clock's mean at SS gets delay buffers (BUFx12, about 25 ps
+each) ahead of it. The highest buffer of
 any H-tree branch whose registers run more than 25 ps late as a whole. Late leaves are not
 moved one by one, since that loads the H-tree's nets and makes the rest later. The steps leave groups within
 about 12 ps of the aim. At the top, the partition's registers sit the partition's own
@@ -475,7 +491,8 @@ budgets bound the mean, and every register lies within the skew budget around it
 Sign-off holds the registers on port paths within the larger of 5% of the period and 30 ps of
 their clock's mean at every corner (47 ps for clk, 250 ps for ring_clk), and register clock
 pins to 60 ps of slew at TT. The stage's own targets are 30 ps for port registers and 60 ps
-of slew at SS at every clock pin, which leaves margin for routing.
+of slew at SS at every clock pin, which leaves margin for routing, and it fails on any clock
+network pin over the SDC's clock-path limit.
 
 Hold. Hold is repaired with a margin of 5 ps at the tool's default buffer cap, in the tree
 stage, after global route and in the ECO, with scan_enable free so that the shift paths into
@@ -491,6 +508,79 @@ and applies the same register in the flat run. The timing views and the self-con
 of the hand-off carry this reference, so flat timing must judge the same budgets, and since
 the tree balances the partition's registers to the same mean, the partition's registers
 would move it by only a few picoseconds.
+
+Clock slew limit
+~~~~~~~~~~~~~~~~
+
+Every mode's SDC at both levels sets ``set_max_transition -clock_path 85 [all_clocks]``. The
+limit carries sign-off's bar on clock pin slew (clock_slew_ps, 60 ps at the typical corner for
+ASAP7) to the slow corner, where the tree is built and checked.
+
+We read the output transition tables of the tree's cells in the kit's LVT Liberty files at TT
+and SS. For each cell we find the load at which it gives 60 ps at TT when driven with 60 ps,
+and read the SS table at the same input slew and load. The rise edge is the slower one at both
+corners, so it sets the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use in the tree
+     - load for 60 ps at TT
+     - SS/TT, rise
+     - SS/TT, fall
+     - 60 ps at TT seen at SS
+   * - BUFx4_ASAP7_75t_L
+     - tree buffer for small loads
+     - 28.6 fF
+     - 1.51
+     - 1.40
+     - 90.8 ps
+   * - BUFx8_ASAP7_75t_L
+     - leaf buffer
+     - 53.9 fF
+     - 1.48
+     - 1.37
+     - 89.0 ps
+   * - BUFx12_ASAP7_75t_L
+     - H-tree, pin, SRAM and delay buffer
+     - 75.6 fF
+     - 1.46
+     - 1.33
+     - 87.3 ps
+   * - BUFx12f_ASAP7_75t_L
+     - kit alternative to BUFx12, not chosen by the stage
+     - 77.1 fF
+     - 1.45
+     - 1.33
+     - 87.1 ps
+   * - ICGx8DC_ASAP7_75t_L
+     - clock gate copy
+     - 60.9 fF
+     - 1.54
+     - 1.40
+     - 92.3 ps
+   * - ICGx4_ASAP7_75t_L
+     - transmit clock gate
+     - 29.7 fF
+     - 1.53
+     - 1.39
+     - 91.7 ps
+
+The lowest rise ratios, 1.45 for BUFx12f and 1.46 for BUFx12, put 60 ps at TT at 87 ps at SS.
+We take 85 ps, so a pin that meets the limit at SS stays within about 58 ps at TT wherever its
+driving cell sets the slew. The limit holds at every corner and for every pin of the clock network of both
+levels: buffer inputs and outputs, clock gate pins, register clock pins and SRAM clock pins.
+The timer's slew report leaves -clock_path limits out, so the flat timing check
+(scripts/flat_timing.sh) reads the slew of each of these pins at SS, TT and FF in every mode,
+with both levels linked, and fails on any pin over the limit or any run that could not read a
+limit or a slew.
+
+Note that the ratio does not hold on a net whose wire sets the slew. The kit has one set of
+wire parasitics, so the wire's share of the slew does not change with the corner. In release
+1.0 the H-tree net clknet_4_7_0_clk gives its leaf buffer inputs 70.5 ps at SS, 66.6 ps at TT
+and 67.4 ps at FF. Such a pin can meet 85 ps at SS and still be over 60 ps at TT. Sign-off's
+own check at TT covers only register clock pins, and the flat check's TT runs report the rest.
 
 Resets
 ------
@@ -624,6 +714,115 @@ transmit taps, which read a working copy that the always-on side holds valid. Th
 register is never loaded with a word computed from a copy that has not been built since the
 transmit reset.
 
+Power
+-----
+
+Power is judged at TT on the bench's sustained workload (+test=workload), with each SRAM
+charged the fixed 2.5 mW of the requirements' estimate on top of its Liberty view. Release
+1.0 drew 86.8 mW at the top, the partition's 23.5 mW included (runs/power.rst). The goal of
+release 1.1 is 73.8 mW, 15% below that, with every other target kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.0 (mW)
+     - scm_tx
+     - scm, scm_tx included
+   * - SRAM Liberty views (clock pins 8.6 and 25.8)
+     - 9.0
+     - 27.0 + 9.0
+   * - SRAM fixed estimate
+     - 7.5
+     - 22.5 + 7.5
+   * - clock tree
+     - 1.7
+     - 4.4 + 1.7
+   * - sequential and combinational
+     - 5.4
+     - 9.3 + 5.4
+   * - total
+     - 23.5
+     - 86.8
+
+Each SRAM view charges 1.345 pJ on every clock edge whatever ce_in is, about 2.86 mW a macro
+at 1.0625 GHz, and the twelve macros are accessed on 1% (root stores) to 56% (corner-turn
+halves) of the workload's cycles. The macros' clock pins are therefore the first lever. The
+levers below were each chosen from the analysis, and the predicted savings are its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - predicted saving
+     - cost
+     - test
+     - status
+   * - SRAM clock gates
+     - 26.4 mW (19.4 at the top, 7.0 in the partition), 60.4 mW in all
+     - see below
+     - bench and gate simulation unchanged, power and goals in sign-off, tree report,
+       clock gating checks in sign-off's timing
+     - done
+   * - step the receive array only while coefficients are sent
+     - 4.3 mW on this workload, none in steady operation
+     - a mode in the schedule, new RTL in the array's control
+     - not made
+     - not done, since the saving comes only from the link's start-up, which is half of the
+       workload's window
+   * - balance the tree without delay buffers
+     - up to 0.4 mW
+     - tree redesign
+     - not made
+     - not done
+   * - gate registers that rarely change
+     - up to 0.3 mW (198 registers)
+     - 10 to 20 new gates, hold on their enables
+     - not made
+     - not done
+   * - hold buffers, downsizing with slack
+     - under 0.1 mW
+     - an ECO round
+     - not made
+     - not done
+   * - Vt recovery (LVT to RVT by slack)
+     - under 0.1 mW at TT, about 0.3 mW at SS 100 C
+     - setup slack on swapped paths
+     - not made
+     - not done, since the cells leak 0.56 mW at SS 100 C (0.06 mW at TT) over both levels
+       and SLVT is under 1% of cells
+
+SRAM clock gates. The gate in each wrapper is the macro's clock tap. Its costs are these:
+
+- Timing. The gate's enable is the macro's ce, which also reaches ce_in. The gate's clock
+  pin sits ahead of the macro's by the gate's own delay, so the enable's budget is the
+  macro's ce_in budget less that delay and the gate's setup, with the same 28 ps of
+  uncertainty. The macro inputs had about 80 ps of setup to spare in release 1.0, and the
+  gate's clock pin leads the macro's by about 58 ps (the ICGx5 and its wire), so an enable
+  has about 60 ps less than its ce_in. The worst enables are the gain banks', whose ce comes
+  from the arbiter's grant (u_gain_port), and the partition's root store, whose ce starts at
+  the hold input with its 376 ps input delay. At the tree stage, with placement parasitics,
+  they have +53.3 ps (bank 2) and +39.3 ps at SS; the routed figures are in the release
+  record.
+- Clock tree. The gate takes the place of the BUFx12 tap, so the macro's clock is not one
+  stage deeper, but the ICGx5 takes about 55 ps against the buffer's 25 ps, so the balance
+  step feeds most gates one level further up. The aim at the macro's clock pin is 20 ps ahead
+  of the registers' mean at SS, within the step's window of about 12 ps.
+- Hold at FF. The macro's inputs keep their 50 ps of hold, since the arrival at the macro
+  pin is aimed as before. The gate's enable hold is checked at its clock pin, which leads the
+  macro pin, so it comes from the registers that launch ce at the mean, behind that lead.
+- Area. Twelve gates (ICGx5, 0.32 um2 each), 3.8 um2 over both levels.
+- Scan. scan_enable opens every gate in shift, so the macros are clocked as in release 1.0
+  there. The gates are not scan cells and no chain changes.
+- VDD_TX cut. The partition's three gates lie in PD_TX and drive only its own macros, so no
+  domain output is added and the clamp list is unchanged. The cut simulation must still pass
+  on the new netlists.
+
+The fanout limit of review finding R-2 and the clock-path slew limit of R-1 come into the
+same rebuild (see "Clock tree" and design review findings R-1 and R-2). Neither is a power
+lever. Placement cuts every data net over 32 loads by location into groups of up to 32, each
+driven by a BUFx12 at its middle and kept from removal by later repair (flow/place.tcl), which
+adds about 100 buffers to each level.
+
 Floorplan
 ---------
 
@@ -696,3 +895,12 @@ or a failing test, and is listed here with it.
        computed from a working copy half not written since the transmit reset.
      - rtl/scm.sv, doc/plan.rst
      - 4e74a63
+   * - Each SRAM wrapper clocks its macro through a clock gate (scm_clock_gate), enabled by
+       the macro's ce and tested on scan_enable.
+     - The power analysis of release 1.0 (runs/power.rst): the SRAM views charge their clock
+       pin on every edge whether ce_in is set or not, about 2.9 mW a macro, while the twelve
+       macros are accessed on 1% to 56% of the workload's cycles.
+     - rtl/scm_sram_128x64.sv, rtl/scm_sram_256x32.sv, rtl/scm_sram_256x64.sv,
+       rtl/scm_gain_banks.sv, rtl/scm_corner_turn.sv, rtl/scm_side.sv, rtl/scm.sv,
+       designs/scm_tx.json
+     - 734a93e

@@ -160,6 +160,51 @@ runs, comparing every scm_tx output in every cycle.
        first reset edge and 0 from the second. The transmit reset lasts 16 cycles with the
        clock running. It stays listed.
 
+After the SRAM clock gates
+--------------------------
+
+The SRAM clock gates of 734a93e were followed by the design and bench groups and then the
+coverage and mutant groups at both levels (``signoff run ... --only design,bench`` and
+``--only coverage,mutants``, build folders s7_bench_* and s7_mut_*). Every group passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines and branches
+     - mutants, all and control
+   * - scm
+     - 16 of 16
+     - 99.1%, 99.0%
+     - 27 of 30, 14 of 20 (the same survivors and numbers as above)
+   * - scm_tx
+     - 15 of 15
+     - 98.6%, 99.0%
+     - 28 of 30 and 19 of 20 with the partition bench; 27 of 30 by the design's own bench
+       alone, which is what a release counts (bar 26)
+
+The partition's numbers moved by one where the wrapper's file now comes first in its file
+list, so the left_high survivor is now 7 and the e_valid one 24, which the partition bench
+catches as before (mutants.csv). One survivor is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the ports do not show it
+   * - 23 (scm_tx)
+     - ``last_read`` of the transmit array never loads, so a hold cycle does not repeat the
+       working copy's read
+     - A gated macro sees no clock edge in a hold cycle without ce, so its read data keep
+       the value of the last read, which is the word that the repeated read would give. The
+       working copy half that the array reads is not written during its sweep. Before the
+       gates the model turned the data unknown after a cycle without ce_in, and the bench
+       saw it. The repeated read is now redundant for the working copies, and no test at the
+       ports can tell the two apart. It stays listed. The receive array's copy of the same
+       logic was already a survivor at the top (25 and 96).
+
 Weaknesses found
 ----------------
 
