@@ -2,33 +2,33 @@ name,figure,value
 scm,bench_columns,2
 scm,bench_tap_latency_cycles,530
 scm,bench_tap_period_cycles,256
-scm,cell_area_um2,4010.94
+scm,cell_area_um2,4081.1
 scm,core_area_um2,26507.1
 scm,die_area_um2,27225
 scm,excepted_endpoints,414
 scm,exceptions,22
-scm,hold_slack_ns,0.003529
+scm,hold_slack_ns,0.003443
 scm,max_delays_ns,5.941
 scm,period_ns,0.941
-scm,power_mw,86.7885
-scm,setup_slack_ns,0.011332
-scm,synth_cells,23675
+scm,power_mw,61.2349
+scm,setup_slack_ns,0.009054
+scm,synth_cells,23699
 scm,tap_latency_over_two_periods,18
 scm,tap_period_times_columns,512
-scm,timed_endpoints,25538
-scm,wire_length_um,161557
+scm,timed_endpoints,25768
+scm,wire_length_um,174283
 scm_tx,bench_columns,2
 scm_tx,bench_tap_latency_cycles,530
 scm_tx,bench_tap_period_cycles,256
-scm_tx,cell_area_um2,2673.35
+scm_tx,cell_area_um2,2702.14
 scm_tx,core_area_um2,6169.5
 scm_tx,die_area_um2,6534
 scm_tx,excepted_endpoints,0
 scm_tx,exceptions,2
-scm_tx,hold_slack_ns,0.004019
+scm_tx,hold_slack_ns,0.001001
 scm_tx,period_ns,0.941
-scm_tx,power_mw,23.5408
-scm_tx,setup_slack_ns,0.004957
-scm_tx,synth_cells,18083
-scm_tx,timed_endpoints,7362
-scm_tx,wire_length_um,85877
+scm_tx,power_mw,16.6248
+scm_tx,setup_slack_ns,0.015863
+scm_tx,synth_cells,17841
+scm_tx,timed_endpoints,7382
+scm_tx,wire_length_um,86285.4
