@@ -162,13 +162,14 @@ not a setup check.
 The 2 ps tolerance comes from what separates the two figures when the view is right. Both come
 from the same timer, parasitics and input drivers, and write_timing_model leaves out the
 derates, so the comparison is made without them. What remains is the linear reading of the
-seven-point load table, worth at most 0.4 ps on the T2 database and 0.37 ps on the release
-database (R1), while setup and hold agree to 0.01 ps. The faults that the check must catch are an order of magnitude larger: the
+seven-point load table, worth at most 0.4 ps on the T2 database, 0.37 ps on release 1.0
+(R1) and 0.36 ps on release 1.1 (R2), while setup and hold agree to 0.01 ps. The faults that the check must catch are an order of magnitude larger: the
 double-counted port load above (7 to 27 ps) and the clock driver left in (13 to 17 ps).
 
 The clock-to-output arcs hold the latest arrival only, because write_timing_model writes one
-table for both. The report lists the earliest arrival beside it, which on the release database
-(R1) is 9.2 to 24.0 ps earlier at SS and 3.8 to 12.1 ps earlier at FF. A hold check at a receiver
+table for both. The report lists the earliest arrival beside it, which on release 1.1 (R2)
+is 8.1 to 25.1 ps earlier at SS and 3.9 to 12.2 ps earlier at FF (release 1.0: 9.2 to 24.0
+and 3.8 to 12.1 ps). A hold check at a receiver
 outside that uses the views is optimistic by that much.
 
 The report also gives each figure with the sign-off's derates. The views hold no on-chip

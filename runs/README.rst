@@ -219,6 +219,79 @@ the partition rectangle or over the L.
      - 0
      - 0 beyond stock
      - 4,011 um2, 52.2% of the L placed, 54.6% final
+   * - P5
+     - 734a93e
+     - scm_tx
+     - place, repair_design with a fanout limit of 32 (BUFx2 trees)
+     - -63.0
+     - -990.2
+     - +10.5
+     - -
+     - -
+     - 3,615 um2
+   * - P5
+     - 734a93e
+     - scm
+     - place, as above, against release 1.0's partition views
+     - -88.0
+     - -1,311.8
+     - +10.4
+     - -
+     - -
+     - 14,818 um2 with macros, 56%
+   * - P6
+     - 734a93e
+     - scm_tx
+     - place, fanout buffers made BUFx12 and paths sized up (7a4022c); 59 loads on one net
+       after the tree stage's repair
+     - +24.7
+     - 0
+     - +10.5
+     - -
+     - -
+     - 3,634 um2
+   * - P6
+     - 734a93e
+     - scm
+     - place, as above
+     - +4.9
+     - 0
+     - +10.4
+     - -
+     - -
+     - 14,854 um2 with macros, 56%
+   * - P7
+     - 734a93e
+     - scm_tx
+     - global route, data nets cut by location into groups of 32 (4148e32): 52 nets, 104
+       buffers, none over 32 at the tree and global route
+     - +2.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - -
+     - 3,641 um2 placed (+24.3 ps at placement)
+   * - R2
+     - 734a93e
+     - scm_tx
+     - release 1.1 (0f61af3): make signoff in a fresh clone, then signoff run with --release:
+       SIGNOFF PASS
+     - +15.9
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 2,702 um2
+   * - R2
+     - 734a93e
+     - scm
+     - release 1.1 (0f61af3), as above: SIGNOFF PASS
+     - +9.1
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 4,081 um2, 52.3% of the L placed, 55.0% final
 
 Clock trees, from scripts/tree_report.sh on the routed databases (mean and spread of all
 registers of the clock, at SS) and the hold buffers of each level:
@@ -262,6 +335,18 @@ registers of the clock, at SS) and the hold buffers of each level:
      - 44.7 ps / 33.9 ps
      - 989
      - as T3, with 5 hold buffers from the second ECO round
+   * - R2
+     - scm_tx
+     - 190 ps
+     - 24.6 ps / 18.7 ps
+     - 462
+     - SRAM gates as taps
+   * - R2
+     - scm
+     - 262 ps
+     - 46.8 ps / 33.4 ps
+     - 857
+     - SRAM gates as taps, 83 delay buffers; ring_clk 126 ps, 22.9 ps
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
@@ -270,8 +355,8 @@ same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing scr
 figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
 function.rst (bench, coverage and mutants), fullpass-scm_tx.rst (F1 to F5), fullpass-scm.rst
-(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1). F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
+(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
 at 72f9296 and F4 the run that wrote runs/signoff.csv.
 
 Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4, scm_tx_final.png
-the routed partition of F8 and R1 (equal databases), and scm_final.png the routed top of R1.
+the routed partition of R2, and scm_final.png the routed top of R2.

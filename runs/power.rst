@@ -426,6 +426,15 @@ same at both corners.
 Both levels together leak 2.11 mW at SS and 1.61 mW at TT. The TT totals agree with
 sign-off's to within 0.1 uW.
 
+Measured at release 1.1
+-----------------------
+
+The release 1.1 build (run R2, runs/release11.rst) draws 61.235 mW at the top and 16.625 mW
+in the partition by sign-off's power check. The SRAM views' internal power is 6.350 and
+1.586 mW, exactly the gated column of the SRAM table above. The top's total is 0.8 mW over
+the prediction of 60.4 mW, because its clock group grew from 4.44 to 5.20 mW: the twelve
+gates now count as clock cells, and the tree has 83 delay buffers against 38.
+
 Estimate script
 ---------------
 

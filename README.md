@@ -7,75 +7,76 @@ convolution engine. The transmit side sits in its own switched supply, VDD_TX, a
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
 at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
 
-**Status: release 1.0, signed off at both levels.** Release 1.0 is the build of commit
-22c8893, made by make in a fresh clone from an empty build/ (runs/release.rst, run R1).
-`signoff run --release` gives SIGNOFF PASS at scm_tx and at scm, every own check passes at
-both levels, and the pending list is empty. A single `make signoff SIGNOFF_FLAGS=--release`
-from an empty build of 5553e2b repeated it, with the same databases. Later commits add records, docs and a partition
-bench that the release does not count. One later commit (346a0c5) changes how the detailed
-route and ECO stages start their sessions, and rebuilding both levels with it gave routed,
-ECO and final databases equal byte for byte to the release's (runs/release.rst, "After the
-release"). The RTL was frozen at ade28ac and changed once after the freeze (4e74a63), because
-the VDD_TX-cut simulation failed after power-up (doc/plan.rst, "RTL freeze"). The hand-off
-views come from the same build (`make handoff`, doc/handoff.rst), and the integration notes
-(doc/integration.rst) give its pin map, clock insertion and power sequence.
+**Status: release 1.1, signed off at both levels.** Release 1.1 is the build of commit
+0f61af3, made by one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone from an empty
+build/ (runs/release11.rst, run R2). It gave SIGNOFF PASS at scm_tx and scm with every own
+check passed, and `signoff run --release` on the same build, after the record commit 2d280f3,
+gives SIGNOFF PASS at both levels with an empty pending list. Release 1.1 clocks each SRAM
+through its own clock gate, which takes the top from 86.8 to 61.2 mW on the sustained
+workload (goal 73.8 mW), and closes the release 1.0 review findings R-1 (clock-path slew) and
+R-2 (fanout of data nets). Later commits change documents and records only. The RTL changed
+after the freeze for the SRAM clock gates, with the power analysis as the reason
+(doc/plan.rst, "RTL freeze"). The hand-off views come from the same build (`make handoff`,
+doc/handoff.rst), and the integration notes (doc/integration.rst) describe release 1.1.
 
-![routed top, release 1.0](runs/scm_final.png)
+![routed top, release 1.1](runs/scm_final.png)
 
-The routed top: the transmit partition scm_tx at the bottom left, the four gain banks above
-it, the receive root store, working copies and corner-turn buffer around the inner corner, and
-the notch at the top right left empty for the convolution engine's delay lines.
+The routed top (R2): the transmit partition scm_tx at the bottom left, the four gain banks
+above it, the receive root store, working copies and corner-turn buffer around the inner
+corner, and the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-Figures come from the release run R1 (runs/release.rst) unless another run is named.
-
-| target | specification | measured | run |
+| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | R1 |
-| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | R1 |
-| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers over both levels at the default cap | R1 |
-| clock skew at port registers | 47 ps | scm_tx 10.4 ps; scm 19.3 ps | R1 |
-| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | R1 |
-| tap period x columns | at most 512 cycles | 256 x 2 = 512 | R1 |
-| tap latency above two tap periods | at most 24 cycles | 18 | R1 |
-| SLVT share | at most 32% of cells | 0.34% over both levels | R1 |
-| utilization over the L | 54% | 52.2% placed, 54.6% at the final layout (judged at placement, doc/plan.rst) | R1 |
-| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | R1 |
-| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% (VSS) | R1 |
-| power | | scm 86.8 mW, scm_tx 23.5 mW | R1 |
-| coverage, mutants | 90% lines and branches | 99.1%, 99.0%; mutants 27 of 30 and 14 of 20 at the top, 28 of 30 and 19 of 20 at the partition by the top's bench (29 of 30 with the partition bench, build/sx_extra) | R1 |
-| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes on the routed netlists: 3,685 always-on flops monitored (512 from their first load), two cuts, 5,984 bypass coefficients during the cuts and 1,107 after the returns | R1 |
-| clamps (own check) | every scm_tx output clamped outside the partition | passes: 74 outputs, each through its own AND2 clamp outside the partition | R1 |
-| flat timing (own check) | both levels together in every mode at SS and FF | passes: worst setup +5.0 ps, worst hold +1.0 ps (scan_shift FF) | R1 |
-| sign-off | SIGNOFF PASS at both levels | PASS at scm_tx and scm, with --release | R1 |
+| core clock | 941 ps (1.0625 GHz), 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) |
+| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) |
+| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW |
+| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers |
+| clock skew at port registers | 47 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps |
+| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps |
+| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs |
+| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 |
+| tap latency above two tap periods | at most 24 cycles | 18 | 18 |
+| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% |
+| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) |
+| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same |
+| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts |
+| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs |
+| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps |
+| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release |
 
-## Release 1.0
+## Release 1.1
 
-Changes since the first full pass (T2 at ade28ac, SIGNOFF FAIL at the top on slack, clocks
-and electrical):
+Changes since release 1.0:
 
-- A new clock tree at both levels (doc/plan.rst, "Clock tree"): clock gates copied to groups
-  of 16 registers, leaf groups, pin buffers, SRAM taps ahead of the mean and balance by delay
-  buffers. The top's insertion fell from 534 to 261 ps and its skew from 171 to 44.7 ps, and
-  hold repair from 6,662 buffers to 1,397 over both levels.
-- Buffer trees for scan_enable and scan_mode, which clear the electrical check.
-- RTL 4e74a63: the partition gets steps only for transmit taps, so no always-on register takes
-  a partition output that can be unknown after a power-up.
-- Flat timing from one port reference, the top's own register (doc/plan.rst).
-- ECO rounds on the routed database: a round that leaves a violation starts another, which
-  reroutes only the nets it touched (runs/closure.rst).
-- A partition bench (tb/scm_tx_tb.sv, an extra bench after the release commit) that catches a
-  mutant the top's bench cannot see.
-- After the release, detailed route and ECO run their sessions one after another
-  (flow/sessions.sh) instead of nesting them, which took the top's ECO from 37 GB held at once
-  to one session's 15 GB.
+- Each SRAM wrapper clocks its macro through a clock gate enabled by the macro's ce and
+  opened by scan_enable (RTL 734a93e). The macros' views charge their clock pin on every edge,
+  and the workload accesses them on 1% to 56% of its cycles (runs/power.rst), so the twelve
+  macros' own power fell from 34.3 to 7.9 mW.
+- The gate is the SRAM's clock tap (ICGx5 beside the clock pin), balanced 20 ps ahead of the
+  registers' mean at the SRAM pin (doc/plan.rst, "Clock tree").
+- Every mode's SDC limits clock-path slew to 85 ps (60 ps at TT scaled to SS), the tree stage
+  fails on a pin over it, and the own check clock_slew reads every clock network pin of both
+  levels at SS, TT and FF in every mode (review R-1).
+- Placement cuts every data net over 32 loads into groups driven by BUFx12 kept from removal
+  by later repair (review R-2).
+- A later ECO round that stops on a pin without access point is made again with every net
+  rerouted.
+- A second design review of the changed sections (doc/design_review.rst, P1 and P2).
+
+Release 1.0 stays buildable from its commit: in a clone at 22c8893 with an empty build/,
+`make signoff SIGNOFF_FLAGS=--release` rebuilds both levels and compares them with that
+commit's runs/signoff.csv (runs/release.rst).
 
 ## Hand-off views
 
 `make handoff` gathers the views in build/handoff with a manifest of checksums, and `make
 handoff-check` reads them back and compares the top's Liberty views with the routed database
-(doc/handoff.rst). The release's manifest and check results are in runs/release.rst.
+(doc/handoff.rst). Release 1.1's manifest and check results are in runs/release11.rst.
 
 | view | files |
 |---|---|
@@ -88,23 +89,35 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
 
 ## Open
 
-- The partition's SRAM views are typical only, so paths through the memories, power and IR
-  drop are estimates (doc/integration.rst, "Estimates").
-- The top's H-tree drives some leaf buffers with 60 to 80 ps of input slew at SS. These are
-  not register clock pins, and sign-off's 60 ps limit at TT holds at 20.3 ps.
-- The receive array's worst setup paths start behind a leaf that runs about 20 ps after the
-  top's mean and cross one BUFx6f that drives 53 to 56 multiplier inputs. They meet timing
-  with 11.3 ps after the ECO's second round (runs/release.rst, "Worst paths"), but no stage
-  splits such nets before routing.
+- The SRAM views are typical only, so paths through the memories, power and IR drop are
+  estimates (doc/integration.rst, "Estimates"). The power goal is met on that estimate.
+- One H-tree net (clknet_4_7_0_clk) sets its leaf inputs' slew by its wire, 70.5 ps at SS and
+  66.6 ps at TT. It meets the 85 ps limit, but not 60 ps at TT; these are not register clock
+  pins, which sign-off holds to 60 ps at TT (22.1 ps).
+- The receive array's worst setup path (+9.1 ps) launches late and is captured early by the
+  tree, about 60 ps apart at SS with the derate (runs/release11.rst, "Worst paths").
+- The top's clock tree has 83 delay buffers against 38 in release 1.0, since the SRAM gates
+  are fed higher up the tree; they cost about 0.3 mW.
+- The partition's hold slack is +1.0 ps at FF, against +4.0 ps in release 1.0.
+- Review finding P1: the tree stage reports the SRAM gates' enable slack but does not fail on
+  it; sign-off judges it.
 - In scan_shift the flat run's port reference comes from 106 registers, because an OpenSTA
   session with scan_enable held passes no clock through the gates (review finding C10).
-- Mutant survivors: at the top 22, 21, 25, 92, 94, 96, 97, 102 and 111, and at the partition
-  6 and 106, each with its reason in runs/function.rst. The partition's survivor 23 is caught
-  by the partition bench, which counts in ordinary runs but not at a release.
+- Mutant survivors: at the top 21, 22, 25, 92, 94, 96, 97, 102 and 111, and at the partition
+  7, 23 and 106, each with its reason in runs/function.rst. The partition's 23 is new with the
+  SRAM clock gates: a gated macro keeps its read data through a hold cycle, so the hold
+  cycle's repeated read is redundant and no test at the ports can see its loss. The
+  partition's 24 is caught by the partition bench, which counts in ordinary runs but not at a
+  release.
 - The bench checks at COLUMNS = 2 only.
+- In release 1.1's top views, the clock tree attributes no longer give the partition's clock
+  pin as the minimum: at SS and TT in tx_on and scan_shift the maximum (95 ps at SS) is below
+  the minimum (230 ps), and at FF the pin is left out. The timing arcs match the routed
+  database within 0.36 ps; the cause of the attributes was not found (doc/integration.rst,
+  "Clocks").
 - Review findings C10 (the scan_shift reference above) and C12 (the clock pin's budget covers
-  its present place on the bottom edge, not its whole allowed range) stay open
-  (doc/design_review.rst).
+  its present place on the bottom edge, not its whole allowed range) stay open; release 1.1
+  did not touch them (doc/design_review.rst).
 
 ## Layout of the repository
 
@@ -134,7 +147,7 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); about two hours on 8 cores (release 1.0: partition 31 minutes, top about 85 minutes from floorplan) |
+| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 1.1 took 17 minutes for the partition and 45 minutes for the top from floorplan on 8 cores |
 | `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, in a run of its own |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
 | `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
@@ -142,8 +155,10 @@ link to a cache folder.
 
 The own checks cover what signoff leaves out: the clamp check on the routed top, the VDD_TX-cut
 simulation on the routed netlists, the static drop of both levels added, utilization over the
-L, the SLVT share, clock-pin slew (not applicable, since no SDC sets a clock-path transition
-limit) and flat timing of both levels in every mode at SS and FF.
+L, the SLVT share, flat timing of both levels in every mode at SS and FF, and the slew at
+every clock network pin of both levels against the SDCs' clock-path limit at SS, TT and FF.
+`python3 scripts/power_breakdown.py build` splits sign-off's power figures by group, unit,
+SRAM and clock gate.
 
 ## Test
 
