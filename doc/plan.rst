@@ -720,7 +720,8 @@ Power
 Power is judged at TT on the bench's sustained workload (+test=workload), with each SRAM
 charged the fixed 2.5 mW of the requirements' estimate on top of its Liberty view. Release
 1.0 drew 86.8 mW at the top, the partition's 23.5 mW included (runs/power.rst). The goal of
-release 1.1 is 73.8 mW, 15% below that, with every other target kept.
+release 1.1 is 73.8 mW, 15% below that, with every other target kept. Release 1.1 draws
+61.2 mW, the partition's 16.6 mW included (run R2, runs/release11.rst).
 
 .. list-table::
    :header-rows: 1
@@ -801,8 +802,8 @@ SRAM clock gates. The gate in each wrapper is the macro's clock tap. Its costs a
   has about 60 ps less than its ce_in. The worst enables are the gain banks', whose ce comes
   from the arbiter's grant (u_gain_port), and the partition's root store, whose ce starts at
   the hold input with its 376 ps input delay. At the tree stage, with placement parasitics,
-  they have +53.3 ps (bank 2) and +39.3 ps at SS; the routed figures are in the release
-  record.
+  they have +53.3 ps (bank 2) and +39.3 ps at SS, and on the routed layout +57.0 and
+  +49.1 ps without the derate (runs/release11.rst).
 - Clock tree. The gate takes the place of the BUFx12 tap, so the macro's clock is not one
   stage deeper, but the ICGx5 takes about 55 ps against the buffer's 25 ps, so the balance
   step feeds most gates one level further up. The aim at the macro's clock pin is 20 ps ahead

@@ -508,8 +508,9 @@ files:
 Not checked
 -----------
 
-- No 1.1 database exists, so the 1.1 totals are predictions. The trial gates of the check
-  were placed on their taps without legalization and never timed.
+- The 1.1 totals of the tables above are predictions made before the rebuild; the measured
+  figures are in "Measured at release 1.1". The trial gates of the check were placed on
+  their taps without legalization and never timed.
 - Glitch power is left out, as in sign-off, because the activity comes from a run without
   cell delays.
 - The register clock-pin figure is an estimate from idle registers. The Liberty tables of
