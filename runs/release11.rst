@@ -153,7 +153,11 @@ with the release's activity (scripts/power_estimate.tcl) gave 9.16 mW for its ce
 SRAM views, 16.7 mW with the fixed estimate, against the predicted 16.56 mW. Only 71% of its
 pins matched the release's activity file by name, since synthesis renumbers the logic cells
 after an RTL change, so the script marks that estimate as failing its 90% bar and the rest
-was propagated. The prediction from the analysis (60.4 mW) was already 13 mW under the goal.
+was propagated. That estimate was made on RC1's tree-stage database while RC1 routed, and
+the calls that followed routed without a stop. The prediction from the analysis (60.4 mW) was
+13 mW under the goal. The same script on the release's top tree-stage database, run after the
+release call, gives 22.40 mW for the top's cells and SRAM views (74% of pins named), 61.6 mW
+with the fixed estimate and the partition, against the measured 61.2 mW.
 
 Sign-off
 --------
