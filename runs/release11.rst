@@ -261,6 +261,9 @@ project SDC's (0.000 ps), and the top's Liberty views within 0.36 ps of the rout
 against the 2 ps tolerance (``check_views: PASS``). The views' clock tree attributes changed
 in a way that was not explained (doc/integration.rst, "Clocks").
 
+The landing script (.ci/run, scripts/ci.sh) passed 8 of 8 steps from a clean clone of 9526021
+with an empty HOME, in about 13 minutes. Later commits change records only.
+
 Not checked
 -----------
 
