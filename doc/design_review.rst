@@ -392,3 +392,111 @@ Cases that gave no finding:
 
 Not worked: the trial top's tree (it had not been built), TT and FF slews at the top, any routed
 1.1 database and the gate-level simulations.
+
+Release 1.2 review
+------------------
+
+The changed text (interface, "Which gains a tap matrix uses", "Held words", the register map
+and "Where requests meet"; plan, "Release 1.2 ECO") was worked through against the released
+scm_gain_port, scm_regs, scm_ring_bridge, scm_ring_node, scm_schedule and scm_pkg before any
+patch was written. The released scm_schedule and scm_gain_port ran in Icarus beside a model of
+the planned counter, and a Python model of the interface rules predicted every write edge and
+count edge from the edges at which words were taken. A model with word_held missing its
+waiting_valid term failed all 10 of its random runs. Layout figures come from release 1.1's
+final top and cell figures from the LVT Liberty files at SS and TT. No ECO database existed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The window, bank and word-0 rules were given in edges from R(n). One hold edge at 100
+       (COLUMNS = 2) moves the reader to odd offsets, so a tap 4 word taken at 150 is allowed
+       by the note and held by the arbiter, and one taken at 151 the other way round. The
+       word-0 rule depended on holds still to come. 39 of 40 random runs with holds gave other
+       count edges than the RTL. Release 1.1 had the same text, and no bench run combined gain
+       bursts with back-pressure.
+     - medium
+     - Done: the rules are stated in reader steps E(n, s), with hold edges repeating a step
+       and every hold edge of a window busy on the tap's bank.
+     - bench: back-pressure run with gain bursts that meet bank reads, windows and word 0,
+       checking HELD_WORDS
+   * - E2
+     - "The leaf net of the nearest existing register" is almost always a gate copy's output:
+       113 of the 121 u_regs flops outside u_interp are gated, the nearest to the counter on
+       a gate enabled by access_valid, and input_new's nearest on one enabled by gain_ready.
+       The counter would then see edges only at ring accesses (52 counted for 21).
+     - high
+     - Done: the new clock pins join the leaf net of the nearest register that synthesis
+       clocks straight from clk, and the ECO stage fails if a new clock pin would sit behind
+       a gate.
+     - ECO stage check; gate simulation of the ECO netlist with the patched bench
+   * - E3
+     - Synthesis gates held_count with an ICGx1, which gives 89 ps of rise at SS into the 16
+       clock pins alone and about 153 ps with wire, over the 85 ps clock-path limit.
+     - medium
+     - Done: the ECO places an ICGx8DC, the tree stage's gate cell, at the middle of the 16
+       flops.
+     - own check clock_slew and sign-off's clock checks on the ECO database
+   * - E4
+     - Chain 3 holds two clk synchronizer first stages inside u_regs' flop area, so a flop
+       spliced after the nearest chain flop could split a pair. Splicing after a chain's last
+       flop was not covered.
+     - medium
+     - Done: a flop is spliced after the nearest flop that is neither a first stage nor a
+       chain's last flop, and the new lengths are given.
+     - make scan-sim on the ECO netlist; sign-off crossings
+   * - E5
+     - Started at the middle of all its cells, word_held lands inside the partition, about
+       145 um from the arbiter, so the grant would drive a branch of about 100 um while its
+       bank enables had +57.0 ps.
+     - medium
+     - Done: a new flop starts at the middle of the cells that drive it.
+     - ECO stage report (new cell places), SRAM gate enable slacks at SS on the ECO database
+   * - E6
+     - With uniform random states, a response_data bit differs only for a read of 0x008 with
+       that count bit set (1 in 32,768), so 8,192 states miss each bit with a probability of
+       0.78.
+     - low
+     - Done: the states use per-bit rates from 1/16 to 15/16, and the stage fails unless its
+       list of changed registers equals the plan's.
+     - ECO stage comparison with eco/changes.txt
+   * - E7
+     - A tap 2 burst offered inside its own window counts 2, not 32, because only the words
+       taken count. The note implied it without saying so.
+     - low
+     - Done: "Held words" says that only taken words count.
+     - bench: burst in its own window, HELD_WORDS read after the window
+   * - E8
+     - The read and clear rules stood twice, the clear result could not be checked at the
+       ports, no range was given for a ring access's core edge, and the plan cited the wrong
+       section for the grant's timing.
+     - low
+     - Done: each rule stands once, the access edge range is given under "Register ring", and
+       the citation is corrected.
+     - bench ring checks of HELD_WORDS over that range
+
+Cases worked with no finding:
+
+- A clear at a counting edge. Tap 4 words count at 53, 54, 59 and 60. A write at 59 leaves 1
+  after 59 and 2 after 60, and a write at 58 leaves 0, then 1 and 2.
+- Saturation. From 0xFFFE after edge 52 the count reaches 0xFFFF at 53 and stays there at 54.
+  A write at 57 gives 0, then 1 at 59.
+- A core reset mid-burst. With both port registers full and a count of 2, rst_n low from edge
+  700 clears the count and both words. At the new edge 3 tap 0 word 0 is taken, held by its
+  window and counted at 5, and a read at edge 4 returns 0. A request during the reset gets op 3.
+- A ring reset during a read of 0x008 changes no count, and the response is lost. A frame whose
+  byte 0 arrives at the first ring edge after the reset is taken (reasoned from the RTL, not
+  simulated).
+- A conflict burst at COLUMNS = 2 without hold. A tap 4 burst during tap 0 counts 21 (two of
+  every three words, each third word held behind the second), a tap 2 burst in its own window
+  2, and a tap 5 burst whose word 0 is taken at 1255 counts 2, written from 1540.
+- The full 12-bit decode keeps 0x009, 0x00F and 0x7FF unmapped, and ID reads 0x5343_0202 at
+  COLUMNS = 2.
+
+Not worked: COLUMNS = 1 and 4, a gate-level or full-chip simulation, and any timing run.

@@ -194,18 +194,20 @@ Other orders are taken too, and then only the read window rule below applies.
 Which gains a tap matrix uses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let R(n) be the edge of the first gain read of tap n (plan, "Tap schedule"). The window of
-tap n is the edges R(n) to R(n) + T - 1, where T = 512 / COLUMNS. Words are written in the
-order taken. A word taken at edge t is written at the first edge w > t at which all of these
-hold:
+Let E(n, s) be the edge at which step s of tap n is read, and R(n) = E(n, 0) the edge of the
+first gain read of tap n (plan, "Tap schedule"). Without hold E(n, s) = R(n) + s. A hold edge
+(plan, "Back-pressure") repeats the step of the edge before it, and every later step moves one
+edge. The window of tap n runs from R(n) to the edge before R(n + 1), which is R(n) + T - 1
+without hold, where T = 512 / COLUMNS. Words are written in the order taken. A word taken at
+edge t is written at the first edge w > t at which all of these hold:
 
 - every earlier word has been written;
-- its bank is not read at edge w (at COLUMNS = 1 and 2 a tap reads its bank at edges
-  R(n) + 2m; at COLUMNS = 4 at every edge of its window; in a hold cycle the bank of the
-  tap in progress is also busy);
+- its bank is not read at edge w (at COLUMNS = 1 and 2 a tap reads its bank at E(n, s) for
+  even s, at COLUMNS = 4 at every step of its window, and at every hold edge of its window
+  the bank of the tap in progress is busy too);
 - w is not inside the window of its own tap;
-- for word 0 of a tap, w is not within the 34 edges before its tap's window, that is
-  w < R(n) - 33 or w >= R(n) + T for the next R(n).
+- for word 0 of tap n, the step at edge w is not step T - 33 or later of tap n - 1, that is,
+  without hold, w < R(n) - 33 or w >= R(n) + T for the next R(n).
 
 Tap n of a sweep uses the value of each word as written before R(n). A burst whose word 0 is
 written at R(n) - 34 or earlier and that has no gap is therefore used whole. A burst that
@@ -214,6 +216,23 @@ with gaps that is still going at R(n) leaves its words that were not written by 
 their old values for this sweep, and those words are written once the window ends.
 
 A word held by any rule holds back the words behind it, including those of other taps.
+
+Held words (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+HELD_WORDS (register 0x008) counts the words that the rules above kept from their earliest
+write. A word taken at edge t can be written at edge t + 1 at the earliest. It is a held word
+when it is not written at edge t + 1, whether its own bank, its own window or the word-0 rule
+held it, or it waited behind an earlier word. Each held word counts once, however long it
+waits, and its count moves at edge t + 2. Only words taken at the port count. A word that
+gain_ready keeps at the generator is not counted, so a burst that waits whole for its own
+window counts two words (the input and holding registers).
+
+The count saturates at 0xFFFF and stays there until it is cleared. A write of any data clears
+it and gives op 2. The core reset clears the count, and no word taken before the reset counts
+after it, so the first word after the reset can count at edge 5 (taken at edge 3). The ring
+reset alone leaves the count as it is. A read and a clear meeting a count at one edge are
+given under "Where requests meet".
 
 Coefficient stream
 ------------------
@@ -267,12 +286,15 @@ apart, so at least 9 idle cycles separate them.
      - response, refused or not done
 
 Every frame leaves a node with the same spacing, byte j of it 16 ring_clk cycles after byte j
-entered. A request with hop above 0 leaves with hop decremented. A response leaves unchanged.
-A request with hop 0 is for this node: it is carried out, and leaves as a response with hop 0
-and the same address. A write response echoes the written data. A read response carries the
-register value. A refused request (below), an unmapped address, or an access that the core
-could not complete in time (the core in reset, or its clock stopped) gives op 3, with data
-zero for a read and the written data for a write.
+entered. A request with hop above 0 leaves with hop decremented. A response leaves unchanged. A
+request with hop 0 is for this node: it is carried out, and leaves as a response with hop 0 and
+the same address. Its access edge, the core edge at which it is carried out, lies after byte 6
+of the request has entered and before byte 0 of the response leaves. Seen from the ports, a
+read of a counter returns its value at some edge in that range, and a clear keeps exactly the
+counts from its access edge on. A write response echoes the written data. A read response
+carries the register value. A refused request (below), an unmapped address, or an access that
+the core could not complete in time (the core in reset, or its clock stopped) gives op 3, with
+data zero for a read and the written data for a write.
 
 While the ring side is in reset ring_out_valid is low and incoming bytes are dropped. A frame
 that is cut by a ring reset is lost; if it was a request for this node, its access is
@@ -293,7 +315,7 @@ Addresses are word addresses. Reads of write-only fields return zero.
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x5343, [15:8] COLUMNS, [7:0] 0x01
+     - [31:16] 0x5343, [15:8] COLUMNS, [7:0] 0x02 (release 1.1 reads 0x01)
    * - 0x001
      - CONTROL
      - RW
@@ -322,6 +344,11 @@ Addresses are word addresses. Reads of write-only fields return zero.
      - SWEEP_COUNT
      - RO
      - [15:0] transmit sweep boundaries since the core reset, wrapping
+   * - 0x008
+     - HELD_WORDS
+     - RW
+     - [15:0] gain words held back by the arbiter, saturating at 0xFFFF; a write of any
+       data clears it ("Held words"); release 1.1 leaves this address unmapped
    * - 0x800 to 0x8FF
      - RX_ROOTS
      - WO
@@ -332,7 +359,8 @@ Addresses are word addresses. Reads of write-only fields return zero.
      - transmit root store, address {slot[1:0], r[2:0], c[2:0]}
 
 All registers reset to zero with the core reset, except ID. The ring reset alone changes no
-register.
+register. Addresses 0x009 to 0x7FF and 0xA00 to 0xFFF are unmapped. A request to one of them
+gives op 3 and sets ERROR[3], and a read of one returns zero.
 
 A root write carries one complex root in data[11:0] (real) and data[27:16] (imaginary), each
 12-bit two's complement with 10 fraction bits. Root (r, c) of slot s is element (r, c) of that
@@ -446,6 +474,11 @@ Where requests meet
        bits; W1S and W1C bits combine with hardware sets as OR, a set wins over a clear
    * - ring register read during a hardware update
      - the read returns the value before or after the update; the order is free
+   * - HELD_WORDS write and a held word counted at the same edge
+     - unlike the other RW fields, the hardware update is kept: the clear is applied first and
+       the word is counted, so the count after that edge is 1
+   * - HELD_WORDS read at an edge at which a word counts
+     - the read returns the count without that word
    * - register write and a sweep boundary
      - a write at edge e is seen by every boundary at edge e + 1 or later
    * - power request in mid tap

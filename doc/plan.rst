@@ -905,3 +905,56 @@ or a failing test, and is listed here with it.
        rtl/scm_gain_banks.sv, rtl/scm_corner_turn.sv, rtl/scm_side.sv, rtl/scm.sv,
        designs/scm_tx.json
      - 734a93e
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the HELD_WORDS register (interface, "Held words") and reads 0x02 in ID[7:0].
+The change is made as a functional ECO on release 1.1's routed and repaired top, so release
+1.1's RTL, constraints and stages stay as they are and still rebuild its databases. The
+partition, its GDS and its views are release 1.1's.
+
+Logic. Only u_gain_port and u_regs change, with one new wire between them in scm.
+
+- u_gain_port gets two flops with a synchronous reset. input_new is set when a word is taken.
+  word_held is set at the next edge when that word is not written then, which is when the
+  holding register is busy or the arbiter does not grant it. A word in the input register is
+  the arbiter's candidate only in its first cycle, because it stays there only behind a busy
+  holding register.
+- u_regs gets the 16-bit held_count. It counts word_held, saturates at 0xFFFF, and is set to
+  word_held by a write to 0x008, so that a count at the clear edge is kept. The address is
+  decoded on all 12 bits, so that 0x008 cannot alias ID. The read mux gets the new address,
+  the unmapped decode leaves it out, and ID_VALUE[7:0] (scm_pkg) becomes 0x02.
+- The event is registered in the gain port because the grant is the arbiter's critical path
+  (its bank enables had +57.0 ps in release 1.1, see "Power"), and word_held then crosses the
+  die from the gain zone to the registers in the lower right arm with a whole cycle. The count
+  therefore moves at t + 2 for a word taken at t.
+
+Registers changed. Synthesis of the patched RTL gives the registers whose next state differs
+from release 1.1's: the 18 new flops, response_data[15:0] and response_done of the read
+response (response_done for writes to 0x008 too), and ERROR[3]. The ECO stage finds them by
+simulating both netlists on the same 8,192 register states, drawn with per-bit rates from 1/16
+to 15/16 so that the 12-bit address decodes are hit, and it fails unless the list equals this
+one (eco/changes.txt). The sign-off equivalence check then proves the result against the
+patched synthesis. Register names are only a first guess in that comparison, because the
+names of split arrays move between synthesis runs (u_ring_node.line_data).
+
+Clocking. held_count shares one enable, so it gets one clock gate, as the plan's rule asks
+(see "Clocks"), enabled during reset. Synthesis maps it to an ICGx1, which cannot drive 16
+clock pins within the clock slew limit, so the stage places an ICGx8DC, the cell of the tree
+stage's gate copies, at the middle of the 16 flops. Its clock pin and the two gain-port flops,
+which load on every edge, are joined to the leaf net of the nearest existing register that
+synthesis clocks straight from clk, never to a gate's output, and the stage fails if a new
+clock pin would sit behind a gate. The tree itself is not changed.
+
+Scan. The new flops are scan flops on scan_enable. Each is spliced into one of the always-on
+clk chains 3 to 6, after the nearest flop of that chain that is neither a synchronizer's first
+stage nor the chain's last flop, and they are shared out so that the chains still differ by at
+most one flop. The 18 flops make the chains 852, 852, 851 and 851 flops long.
+
+Placement. Every release 1.1 cell stays where it is. A new flop starts at the middle of the
+cells that drive it and a new gate at the middle of all the cells it joins, and each is then
+legalized into the nearest free sites with every existing cell locked. input_new and word_held
+therefore land beside u_gain_port in the gain zone, and the counter, its gate and the read mux
+beside u_regs in the lower right arm. The long word_held net is left to the repair rounds,
+since it has a whole cycle.
