@@ -208,3 +208,129 @@ if {$view_mode eq "scan_shift"} {
 # count them once more into every clock-to-output arc (7 to 27 ps at SS).
 read_spef $::env(BUILD)/final.spef
 write_timing_model -library_name $library_name -cell_name scm $handoff_dir/$library_name.lib
+
+# CLOCK TREE PATHS
+# The clock tree paths are written again from this database's arrivals at every register and
+# SRAM clock pin, with the partition's registers at its clk pin's arrival plus its own view's
+# clock tree paths. write_timing_model picks its sinks the same way but writes only the arrival
+# at the partition's pin, which put the maximum at SS (95 ps) below the minimum. Clock gates are
+# not sinks and are left out, and the derates are dropped, as they are for the arcs.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram*]
+sta::worst_slack_cmd max
+
+# Partition insertion from its view
+set partition_liberty $partition_build/scm_tx_tx_on_$corner.lib
+set partition_insertion {}
+set side ""
+set source [open $partition_liberty]
+foreach line [split [read $source] \n] {
+  regexp {^\s*pin\("?([^")]+)"?\)} $line -> partition_pin
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set side ""
+  }
+  regexp {timing_type : (min|max)_clock_tree_path;} $line -> side
+  regexp {^\s*cell_(rise|fall)\(} $line -> edge
+  if {$side ne "" && [regexp {values\("([-0-9.eE]+)"\)} $line -> value]} {
+    dict set partition_insertion $partition_pin $side $edge $value
+  }
+}
+close $source
+
+# Earliest and latest sink of each clock
+set clock_ports {}
+foreach clock [all_clocks] {
+  dict set clock_ports [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+}
+set tree_paths {}
+foreach pin [sta::all_registers -clock_pins] {
+  set insertion ""
+  if {[get_property [$pin instance] ref_name] eq "scm_tx"} {
+    set pin_name [get_property $pin lib_pin_name]
+    if {![dict exists $partition_insertion $pin_name]} {
+      error "handoff: $partition_liberty has no clock tree paths on $pin_name"
+    }
+    set insertion [dict get $partition_insertion $pin_name]
+  }
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] $edge $side] {
+        lassign $key clock_name corner_name source_edge
+        if {$source_edge ne $edge} {
+          error "handoff: $clock_name reaches [get_full_name $pin] inverted"
+        }
+        set arrival [sta::time_sta_ui $seconds]
+        if {$insertion ne ""} {
+          set arrival [expr {$arrival + [dict get $insertion $side $edge]}]
+        }
+        set port_name [dict get $clock_ports $clock_name]
+        if {![dict exists $tree_paths $port_name $side $edge]
+            || [tcl::mathfunc::$side $arrival [lindex [dict get $tree_paths $port_name $side $edge] 0]] == $arrival} {
+          dict set tree_paths $port_name $side $edge [list $arrival [get_full_name $pin]]
+        }
+      }
+    }
+  }
+}
+dict for {clock_name port_name} $clock_ports {
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      if {![dict exists $tree_paths $port_name $side $edge]} {
+        error "handoff: $clock_name reaches no register with a $edge edge"
+      }
+      lassign [dict get $tree_paths $port_name $side $edge] arrival pin_name
+      puts [format "handoff: %s %s_clock_tree_path %s %.1f ps at %s" $port_name $side $edge $arrival $pin_name]
+    }
+  }
+}
+
+# Each clock pin loses the tool's groups and gets the two above before its closing brace.
+set liberty_file $handoff_dir/$library_name.lib
+set source [open $liberty_file]
+set lines {}
+set port_name ""
+set group {}
+set rewritten {}
+foreach line [split [read $source] \n] {
+  if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> pin_indent name] && [dict exists $tree_paths $name]} {
+    set port_name $name
+  }
+  if {$port_name ne "" && $group eq "" && [regexp {^\s*timing\(\)} $line]} {
+    set depth 0
+  }
+  if {$port_name ne "" && ($group ne "" || [regexp {^\s*timing\(\)} $line])} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      if {![regexp {_clock_tree_path;} [join $group]]} {
+        lappend lines {*}$group
+      }
+      set group {}
+    }
+    continue
+  }
+  if {$port_name ne "" && $line eq "$pin_indent\}"} {
+    foreach side {min max} {
+      lappend lines "$pin_indent  timing() \{" "$pin_indent    timing_sense : positive_unate;" \
+        "$pin_indent    timing_type : ${side}_clock_tree_path;"
+      foreach edge {rise fall} {
+        lappend lines "$pin_indent    cell_${edge}(scalar) \{" \
+          [format {%s      values("%.5f");} $pin_indent [lindex [dict get $tree_paths $port_name $side $edge] 0]] \
+          "$pin_indent    \}"
+      }
+      lappend lines "$pin_indent  \}"
+    }
+    lappend rewritten $port_name
+    set port_name ""
+  }
+  lappend lines $line
+}
+close $source
+if {[lsort $rewritten] ne [lsort [dict keys $tree_paths]]} {
+  error "handoff: clock tree paths written on {$rewritten} of the clock pins {[dict keys $tree_paths]}"
+}
+set target [open $liberty_file w]
+puts -nonewline $target [join $lines \n]
+close $target

@@ -16,6 +16,11 @@ NOTCH_FRACTION = 0.6
 ARC_TOLERANCE = 2.0
 # Self-contained SDC against the project SDC, in ps (the SDC keeps three decimals)
 SDC_TOLERANCE = 0.01
+# Clock tree paths against the flat netlist, in ps. The views count the partition's registers
+# through its own view, made with an ideal edge at its clk pin. Flat, that pin has 11 ps of slew
+# from the transmit clock gate at SS, which makes those registers 3.2 ps later.
+TREE_TOLERANCE = 5.0
+CLOCK_PORTS = ["clk", "ring_clk"]
 
 # Interfaces in the order of the report
 GROUPS = [
@@ -163,6 +168,64 @@ for mode in MODES:
 report.append(f"Netlist, SPEF and self-contained SDC read in {len(MODES) * len(CORNERS)} sessions; {len(netlist_ports)} "
               f"signal ports, each with a pin of the same direction in all nine Liberty views; {len(unannotated)} drivers "
               f"without parasitics, none of them loaded.")
+
+# CLOCK TREE PATHS
+# Every clock pin of every view must hold both groups for both edges, the minimum no later than
+# the maximum, and each figure within TREE_TOLERANCE of the flat netlist's earliest or latest
+# arrival at a register or SRAM clock pin.
+tree_rows = []
+tree_worst = (0.0, "")
+for mode in MODES:
+    for corner in CORNERS:
+        view = f"scm_{mode}_{corner}.lib"
+        pins = read_liberty(handoff_dir / view)
+        flat = {}
+        for row in facts(f"netlist_{mode}_{corner}.tsv"):
+            if row[0] != "tree":
+                continue
+            port, source_edge, side, edge, value, sink = row[1:7]
+            if source_edge != edge:
+                fail(f"{view}: {port} reaches {sink} inverted, which no clock tree path describes")
+                continue
+            flat[(port, side, edge)] = (float(value), sink)
+        clock_pins = sorted({name for name, pin in pins.items() if pin.get("clock") == "true"} | set(CLOCK_PORTS))
+        for port in clock_pins:
+            groups = {}
+            for timing in pins.get(port, {}).get("timing", []):
+                kind = timing.get("timing_type", "")
+                if kind.endswith("_clock_tree_path"):
+                    groups[kind[:3]] = timing
+            figures = {}
+            for side in ("min", "max"):
+                if side not in groups:
+                    fail(f"{view}: {port} has no {side}_clock_tree_path")
+                    continue
+                for edge in ("rise", "fall"):
+                    table = groups[side].get(f"cell_{edge}")
+                    if not table or len(table.get("values", [])) != 1:
+                        fail(f"{view}: {port} {side}_clock_tree_path has no scalar cell_{edge}")
+                        continue
+                    figures[(side, edge)] = table["values"][0]
+            for edge in ("rise", "fall"):
+                low, high = figures.get(("min", edge)), figures.get(("max", edge))
+                if low is not None and high is not None and low > high:
+                    fail(f"{view}: {port} min_clock_tree_path {low:.1f} ps above max_clock_tree_path {high:.1f} ps ({edge})")
+                for side, value in (("min", low), ("max", high)):
+                    if value is None:
+                        continue
+                    if (port, side, edge) not in flat:
+                        fail(f"{view}: {port} reaches no register clock pin with a {edge} edge in the flat netlist")
+                        continue
+                    flat_value, sink = flat[(port, side, edge)]
+                    if abs(value - flat_value) > tree_worst[0]:
+                        tree_worst = (abs(value - flat_value), f"{view} {port} {side} {edge}")
+                    if abs(value - flat_value) > TREE_TOLERANCE:
+                        fail(f"{view}: {port} {side}_clock_tree_path {edge} {value:.1f} ps, flat netlist "
+                             f"{flat_value:.1f} ps at {sink}")
+            tree_rows.append((mode, corner, port, figures, flat))
+report.append(f"Clock tree paths of {', '.join(CLOCK_PORTS)} in {len(MODES) * len(CORNERS)} views against the flat "
+              f"netlist, tolerance {TREE_TOLERANCE} ps, largest difference {tree_worst[0]:.2f} ps ({tree_worst[1]}).")
+
 
 # ABSTRACT AND LAYOUT
 rows = facts("abstract.tsv")
@@ -331,6 +394,21 @@ for corner in COMPARED_CORNERS:
     for row in rows:
         report.append(f"{row[0]:18} {row[1]:16} {row[2]:14} {row[3]:>9} {row[4]:>9} {row[5]:>7} {row[6]:>9}  "
                       + " ".join(row[7:]))
+
+report.append("")
+report.append("Clock tree paths (ps), view against the flat netlist's register and SRAM clock pins")
+report.append("")
+report.append(f"{'mode':11} {'corner':6} {'clock':9} {'min rise':>9} {'flat':>8} {'max rise':>9} {'flat':>8} "
+              f"{'min fall':>9} {'flat':>8} {'max fall':>9} {'flat':>8}  latest flat sink")
+for mode, corner, port, figures, flat in tree_rows:
+    cells = []
+    for edge in ("rise", "fall"):
+        for side in ("min", "max"):
+            value = figures.get((side, edge))
+            cells.append(f"{value:9.1f}" if value is not None else f"{'missing':>9}")
+            cells.append(f"{flat[(port, side, edge)][0]:8.1f}" if (port, side, edge) in flat else f"{'none':>8}")
+    sink = flat.get((port, "max", "rise"), (0, ""))[1]
+    report.append(f"{mode:11} {corner:6} {port:9} {' '.join(cells)}  {sink}")
 
 report.append("")
 report.append(f"check_views: {'FAIL, ' + str(len(failures)) + ' findings' if failures else 'PASS'}")

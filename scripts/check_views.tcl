@@ -60,6 +60,48 @@ if {$step eq "netlist"} {
     emit port [get_full_name $port] [get_property $port direction]
   }
 
+  # CLOCK TREE
+  # The earliest and latest arrival of each clock edge at the flat netlist's register and SRAM
+  # clock pins, without derates, for the views' clock tree paths. In shift the case on
+  # scan_enable is moved to the scan flops' SE pins, as for the views, because OpenSTA passes no
+  # clock edge through an ICG whose SE is held at 1.
+  if {$mode eq "scan_shift"} {
+    unset_case_analysis [get_ports scan_enable]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+  }
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
+  set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram*]
+  sta::worst_slack_cmd max
+  set extremes {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock_name mark]} {
+            continue
+          }
+          set clock [sta::find_clock $clock_name]
+          set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+          set port_name [get_full_name [lindex [get_property $clock sources] 0]]
+          set arrival [expr {[$path arrival] - [$clock time $source_edge]}]
+          set key [list $port_name $source_edge $side $edge]
+          if {![dict exists $extremes $key] || [tcl::mathfunc::$side $arrival [lindex [dict get $extremes $key] 0]] == $arrival} {
+            dict set extremes $key [list $arrival [get_full_name $pin]]
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  dict for {key value} $extremes {
+    emit tree {*}$key [ps [lindex $value 0]] [lindex $value 1]
+  }
+
   # The top's view is read last, so that the netlist links to the Verilog module.
   set library_name scm_${mode}_$corner
   read_liberty $handoff_dir/$library_name.lib
