@@ -2,7 +2,7 @@
 # Four-state RTL simulation in Icarus: no control output is unknown after reset.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-work=build/xprop
+work=${XPROP_DIR:-build/xprop}
 mkdir -p $work
 files=$(jq -r '.files[]' design.json)
 iverilog -g2012 -o $work/xprop.vvp -s xprop_tb sim/fakeram_256x64.v sim/fakeram7_256x32.v \
