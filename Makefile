@@ -266,15 +266,19 @@ handoff_entry = test -s $(HANDOFF)/$(1) || { echo "handoff: $(1) is missing or e
 
 .PHONY: handoff handoff-check
 
-handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
+# The views of release 1.2 come from the ECO's database. HANDOFF_TOP=build/scm gives release
+# 1.1's.
+HANDOFF_TOP ?= build/scm_eco
+
+handoff: final-scm_eco final-scm final-scm_tx abstract-scm_tx bumps-scm
 	@test "$(ABSTRACT_FROM)" = final || { echo "handoff: the partition's views must come from its routed database"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/scm_tx
 	@echo "handoff: running, log in build/handoff.log"
-	@( export DESIGN=scm BUILD=build/scm HANDOFF=$(HANDOFF); $(PIN) $(OPENROAD) flow/handoff.tcl ) > build/handoff.log 2>&1 || \
+	@( export DESIGN=scm BUILD=$(HANDOFF_TOP) HANDOFF=$(HANDOFF); $(PIN) $(OPENROAD) flow/handoff.tcl ) > build/handoff.log 2>&1 || \
 	  { tail -n 30 build/handoff.log; echo "handoff: failed"; exit 1; }
-	cp build/scm/final.gds $(HANDOFF)/scm.gds
-	cp build/scm/final.spef $(HANDOFF)/scm.spef
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/scm.gds
+	cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/scm.spef
 	cp constraints/scm.upf $(HANDOFF)
 	cp build/scm/bumps.csv $(HANDOFF)/bumps.csv
 	cp build/scm_tx/scm_tx.lef $(HANDOFF)/scm_tx/scm_tx.lef
@@ -283,7 +287,7 @@ handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
 	cp $(foreach mode,tx_on scan_shift,$(foreach corner,$(HANDOFF_CORNERS),build/scm_tx/scm_tx_$(mode)_$(corner).lib)) $(HANDOFF)/scm_tx
 
 	@echo "Serandite-SCM hand-off views" > $(HANDOFF)/MANIFEST.txt
-	@echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git --no-optional-locks status --porcelain)" || echo ' with uncommitted changes')" >> $(HANDOFF)/MANIFEST.txt
+	@echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git --no-optional-locks status --porcelain)" || echo ' with uncommitted changes'), top from $(HANDOFF_TOP)" >> $(HANDOFF)/MANIFEST.txt
 	@echo >> $(HANDOFF)/MANIFEST.txt
 	@$(call handoff_entry,scm.gds,layout of the top with the partition layout merged in)
 	@$(call handoff_entry,scm.lef,abstract of the top (closed over the L and open over the notch))
@@ -308,4 +312,4 @@ handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
 
 # The views are read back and the top's Liberty views compared with the routed database.
 handoff-check: handoff
-	HANDOFF=$(HANDOFF) scripts/check_views.sh
+	HANDOFF=$(HANDOFF) BUILD=$(HANDOFF_TOP) scripts/check_views.sh

@@ -939,6 +939,13 @@ one (eco/changes.txt). The sign-off equivalence check then proves the result aga
 patched synthesis. Register names are only a first guess in that comparison, because the
 names of split arrays move between synthesis runs (u_ring_node.line_data).
 
+Size. The patched RTL synthesizes to 23,723 cells against release 1.1's 23,699, with 18 more
+flops and one more clock gate. The cone comparison on release 1.1's routed top brings in 152
+cells (the 18 flops, the gate and 133 gates of logic), reuses 24 existing nets whose function
+z3 proves equal, and removes 56 gates of the old read mux and decode that nothing reads any
+more. The ECO's goals are set from this estimate: at most twice the 152 cells added, and no
+cell moved that the ECO does not resize.
+
 Clocking. held_count shares one enable, so it gets one clock gate, as the plan's rule asks
 (see "Clocks"), enabled during reset. Synthesis maps it to an ICGx1, which cannot drive 16
 clock pins within the clock slew limit, so the stage places an ICGx8DC, the cell of the tree
