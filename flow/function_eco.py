@@ -675,15 +675,22 @@ def main():
     def load_count(net):
         return sum(1 for instance, pin in database.net_pins[net] if database.directions[(instance, pin)] == "input")
 
+    # Among nets of one function, the one ahead of any repair or fanout buffers is taken.
     def best(nets):
-        return min(nets, key=lambda net: (database.drivers[net][0] == "", load_count(net), net))
+        def buffered(net):
+            instance = database.drivers[net][0]
+            return instance != "" and database.masters[instance].startswith(("BUF", "HB"))
+        return min(nets, key=lambda net: (database.drivers[net][0] == "", buffered(net), load_count(net), net))
 
     # CONES
     # A net of the patched netlist is taken from the database where an existing net has the
-    # same function, and its gate is copied otherwise. Every reuse is proved, and a net whose
-    # reuse is refused is built from its gate in the next attempt.
+    # same function, and its gate is copied otherwise. Every reuse is proved. A refused one takes
+    # the next candidate in the next attempt, and after three refusals the net is built from its
+    # gate.
     refused = set()
-    for attempt in range(10):
+    refused_pairs = set()
+    refusals = collections.Counter()
+    for attempt in range(20):
         reused = []
         cells = {}          # new cell: {"master", "inputs": {pin: reference}, "outputs": {pin: net}}
         references = {}     # synthesis net: ("database", net) or ("new", net)
@@ -737,7 +744,8 @@ def main():
             instance, pin = synthesis.drivers[net]
             value = synthesis_values[net]
             if instance == "":
-                candidates = [] if net in refused else index.get(value, [])
+                candidates = [candidate for candidate in index.get(value, [])
+                              if net not in refused and (net, candidate) not in refused_pairs]
                 if candidates:
                     references[net] = ("database", best(candidates))
                     reused.append((net, references[net][1]))
@@ -751,7 +759,8 @@ def main():
                     return references[net]
                 create(instance)
                 return references[net]
-            candidates = [] if net in refused else index.get(value, [])
+            candidates = [candidate for candidate in index.get(value, [])
+                          if net not in refused and (net, candidate) not in refused_pairs]
             if not rare(value) and candidates:
                 references[net] = ("database", best(candidates))
                 matched.add(references[net][1])
@@ -779,15 +788,20 @@ def main():
         print(f"function_eco: attempt {attempt + 1}, {len(reused)} nets reused, {len(wrong)} refused by z3")
         if not wrong:
             break
-        refused.update(net for net, existing_net in wrong)
+        refused_pairs.update(wrong)
+        for net, existing_net in wrong:
+            refusals[net] += 1
+            if refusals[net] >= 3:
+                refused.add(net)
     else:
-        fail("reused nets still refused after ten attempts")
+        fail("reused nets still refused after twenty attempts")
 
     # PLACES
-    # A new gate starts at the middle of the cells it joins and a new flop at the middle of the
-    # cells that drive it, so that a flop stays beside its logic however far its loads are. A
-    # new clock gate starts at the middle of its flops. The middles are found by repeated
-    # averaging.
+    # A new flop starts at the middle of the cells that drive it, so that it stays beside its
+    # logic however far its loads are, and a new clock gate at the middle of its flops. A new
+    # gate starts at the middle of the cells it joins, where the outputs of new flops count
+    # a fifth, since a flop's output can travel: the counter would otherwise follow word_held
+    # halfway across the die. The middles are found by repeated weighted averaging.
     def database_place(net):
         instance, pin = database.drivers[net]
         if instance == "":
@@ -801,25 +815,30 @@ def main():
         for pin, net in cell["outputs"].items():
             new_driver[net] = cell["name"]
 
-    def pulled(name):
+    def logic(name):
         cell = by_name[name]
         return cell["source"] is None or synthesis.kind(cell["source"]) == "comb"
 
     for cell in cells.values():
+        name = cell["name"]
         if cell["master"].startswith("ICG"):
             continue
         for pin, reference in cell["inputs"].items():
             kind, net = reference
             if kind == "database":
-                neighbours[cell["name"]].append(("fixed", database_place(net)))
+                neighbours[name].append(("fixed", database_place(net), 1.0))
+                continue
+            driver = new_driver[net]
+            if not logic(name) or logic(driver):
+                neighbours[name].append(("cell", driver, 1.0))
             else:
-                neighbours[cell["name"]].append(("cell", new_driver[net]))
-                if pulled(new_driver[net]):
-                    neighbours[new_driver[net]].append(("cell", cell["name"]))
+                neighbours[name].append(("cell", driver, 0.2))
+            if logic(driver):
+                neighbours[driver].append(("cell", name, 1.0))
     for (instance, pin), reference in rewired.items():
         kind, net = reference
-        if kind == "new" and instance != "" and pulled(new_driver[net]):
-            neighbours[new_driver[net]].append(("fixed", database.places[instance]))
+        if kind == "new" and instance != "" and logic(new_driver[net]):
+            neighbours[new_driver[net]].append(("fixed", database.places[instance], 1.0))
     for cell in cells.values():
         if cell["master"].startswith("ICG"):
             gated = synthesis.pin_net[(cell["source"], "GCLK")]
@@ -827,19 +846,22 @@ def main():
                 source = other["source"]
                 if source and synthesis.kind(source) == "sequential" and \
                         synthesis.pin_net.get((source, "CLK")) == gated:
-                    neighbours[cell["name"]].append(("cell", other["name"]))
-    fixed = [place for items in neighbours.values() for kind, place in items if kind == "fixed"]
+                    neighbours[cell["name"]].append(("cell", other["name"], 1.0))
+    fixed = [place for items in neighbours.values() for kind, place, weight in items if kind == "fixed"]
     if not fixed:
         fail("the patch touches no existing cell")
-    middle = (sum(x for x, y in fixed) // len(fixed), sum(y for x, y in fixed) // len(fixed))
+    middle = (sum(x for x, y in fixed) / len(fixed), sum(y for x, y in fixed) / len(fixed))
     places = {cell["name"]: middle for cell in cells.values()}
-    for _ in range(200):
+    for _ in range(300):
         for cell in cells.values():
             items = neighbours[cell["name"]]
             if not items:
                 continue
-            points = [place if kind == "fixed" else places[place] for kind, place in items]
-            places[cell["name"]] = (sum(x for x, y in points) // len(points), sum(y for x, y in points) // len(points))
+            total = sum(weight for kind, place, weight in items)
+            points = [(place if kind == "fixed" else places[place], weight) for kind, place, weight in items]
+            places[cell["name"]] = (sum(x * weight for (x, y), weight in points) / total,
+                                    sum(y * weight for (x, y), weight in points) / total)
+    places = {name: (int(x), int(y)) for name, (x, y) in places.items()}
 
     # CLOCKS
     # A new register or gate takes the leaf net of the nearest existing register that has the
@@ -1095,13 +1117,15 @@ def main():
         for chain in sorted(chain_clock):
             target.write(f"{chain} {chain_clock[chain]} {len(new_orders.get(chain, [])) or chain_length[chain]}\n")
     new_names = sorted(cell["name"] for cell in cells.values())
-    with open(f"{arguments.out}/changes.txt", "w") as target:
+    with open(f"{arguments.out}/patch.txt", "w") as target:
         for instance, pin, _ in sorted(changed):
             target.write(f"changed {database_name(instance) if instance else ''}/{pin}\n")
         for name in new_names:
             target.write(f"added {name}\n")
         for name in sorted(removed):
             target.write(f"removed {name}\n")
+        for name in new_names:
+            target.write(f"start {name} {places[name][0] / 1000:.3f} {places[name][1] / 1000:.3f}\n")
         for chain, name in sorted(insert_after):
             for instance in insert_after[(chain, name)]:
                 target.write(f"scan {chain} {database_name(instance)} after {name}\n")

@@ -1,4 +1,6 @@
-include = "signoff/scm_eco.limits.toml"
+# The [frozen] table, with the cells that the ECO adds, removes or resizes, is generated from
+# the ECO's final database (scripts/eco_frozen.py).
+include = ["signoff/scm_eco.limits.toml", "signoff/scm_eco.frozen.toml"]
 design = "build/eco/src/design.json"
 
 # The patched RTL's synthesis, which the ECO brings into release 1.1's routed top.
@@ -214,14 +216,6 @@ reason = "request and acknowledge levels of the four-phase ring handshake, each 
 scheme = "qualified"
 from = ["u_ring_node.request_write*", "u_ring_node.request_address*", "u_ring_node.request_data*", "u_ring_bridge.acknowledge_done*", "u_ring_bridge.acknowledge_data*"]
 reason = "request fields and response held in registers for the whole handshake, taken only on the synchronized request edge or acknowledge level"
-
-# Release 1.1's final top is the start. The ECO adds, removes and resizes only the cells listed
-# under except, and fill is placed afresh after the patch.
-[frozen]
-start = "build/scm/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "functional ECO of release 1.2 on release 1.1's routed top"
 
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
