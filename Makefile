@@ -220,6 +220,15 @@ signoff-scm_eco: final-scm_eco bumps-scm signoff-scm_tx
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/scm_eco.toml --out build/signoff/scm_eco
 	$(call signoff_verdict,scm_eco)
 
+# The [frozen] table of signoff/scm_eco.toml and the layout picture of the ECO are generated
+# from the final databases and committed.
+.PHONY: eco-record
+eco-record: final-scm_eco final-scm
+	python3 scripts/eco_frozen.py build/scm/final.def build/scm_eco/final.def signoff/scm_eco.frozen.toml
+	CHECK_DB=build/scm_eco/final.odb START_LIST=build/scm_eco/eco/database.txt PICTURE=build/scm_eco/reports/eco.svg \
+	  openroad -no_init -exit scripts/eco_picture.tcl
+	convert build/scm_eco/reports/eco.svg -colors 32 runs/scm_eco.png
+
 # The shift simulation through every chain of the ECO's final netlist, with the new chain
 # lengths, and the four-state simulation of the patched RTL.
 .PHONY: scan-sim-eco xprop-eco
