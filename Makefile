@@ -121,8 +121,10 @@ scan-scm: place-scm
 	$(call stage,scm,scan,cat flow/scan.tcl flow/platform.tcl constraints/scm_scan_shift.sdc build/scm/place.hash,$(SCAN_DB),$(OPENROAD) flow/scan.tcl)
 
 # The shift simulation of both stitched levels takes about three minutes, so CI leaves it out.
+# It runs on release 1.1's stitched databases and then on the ECO's final netlist.
 scan-sim: scan-scm_tx scan-scm
 	scripts/scan_sim.sh
+	$(MAKE) scan-sim-eco
 
 # BACK END
 # Clock tree, global and detailed route, the ECO on the routed database, then fill and GDS.

@@ -73,6 +73,13 @@ before read_sdc, which leaves that driver out, because write_timing_model would 
 its delay to every arc and so hide hold at the chip level. On an earlier routed top the driver
 added 13 to 17 ps to every clock-to-output and hold arc at SS, and 6 to 7.5 ps at FF.
 
+After write_timing_model the session writes the clock pins' min_clock_tree_path and
+max_clock_tree_path again, from the earliest and latest arrival at every register and SRAM
+clock pin of the routed database, without derates as for the arcs. The partition's registers
+count at its clock pin's arrival plus the clock tree paths of its own view. The tool picks the
+same sinks but writes only the partition pin's arrival, which put release 1.1's maximum below
+its minimum (doc/integration.rst, "Clocks"). Clock gates are not sinks.
+
 Points the integrator should know:
 
 * The clock insertion delay of the block is inside the arcs, so clk and ring_clk are ideal at
@@ -149,6 +156,13 @@ check/check_views.rpt beside them. It fails on any of these:
 * In tx_on at SS and FF, the slack of a port with the hand-off SDC differs from its slack with
   the project SDC and helper by more than 0.01 ps, the rounding of the written delays.
 * In tx_on at SS and FF, a Liberty arc differs from the routed database by more than 2 ps.
+* In any of the nine views, clk or ring_clk lacks a min_clock_tree_path or
+  max_clock_tree_path group with scalar rise and fall values, its minimum exceeds its maximum,
+  or a figure is more than 5 ps from the earliest or latest arrival at a register or SRAM clock
+  pin of the flat netlist (both SPEFs, no derates). On release 1.1's views the check fails
+  with 16 findings, for example "clk min_clock_tree_path 230.4 ps above max_clock_tree_path
+  94.6 ps (rise)" at tx_on SS. The 5 ps covers the partition view's ideal edge at its pin,
+  which puts its registers 3.2 ps early at SS.
 
 For the last check the routed database is timed with its SPEF and the hand-off SDC, once with
 the SDC's derates and once without. For each port and transition it gives the figure that the

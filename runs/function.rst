@@ -205,6 +205,116 @@ catches as before (mutants.csv). One survivor is new:
        ports can tell the two apart. It stays listed. The receive array's copy of the same
        logic was already a survivor at the top (25 and 96).
 
+Release 1.2 bench
+-----------------
+
+The release 1.2 bench is release 1.1's with eco/tb.patch, run on the patched RTL by
+``signoff run signoff/scm_eco.toml --only lock,design,bench,coverage,mutants`` (build folder
+signoff/scm_eco_function). It follows the reader's steps through hold edges, which it predicts
+from a model of the packer FIFO and checks against coef_valid, and it checks HELD_WORDS
+against its own model of the gain rules over the range of edges at which each ring access can
+fall. Every group passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - bench
+     - 16 of 16 items, 12 of 12 runs BENCH PASS, about 4.9 s of simulation
+     - all
+   * - coverage
+     - 99.09% of lines, 99.0% of branches, every new RTL line covered
+     - 90%
+   * - mutants, all modules
+     - 27 of 30 caught
+     - 26
+   * - mutants, control logic
+     - 15 of 20 caught
+     - 14
+
+The new checks sit in existing runs, since signoff takes at most 12 bench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2 checks
+   * - conflicts
+     - the review's cases as literal counts (21 for a tap 4 burst during tap 0, 2 for a burst
+       in its own window, 2 for word 0 taken 29 edges before its window), saturation after
+       about 200,000 edges of held words with 31 reads and a clear while words count, and one
+       sweep under back-pressure (18,503 hold edges) with bursts at the word-0 limit, on the
+       bank being read and in their own window
+   * - backpressure, two seeds
+     - bursts on the bank being read, in their own window and at the word-0 limit in every
+       sweep, a clear during a counting burst, reads
+   * - resets, three seeds
+     - a ring reset with words held and a read of 0x008 in flight, then a read in the first
+       frame after it and a gain word at every edge after the release; a core reset with words
+       held, a read whose range starts at edge 2 and the first word at edge 3; requests during
+       a long core reset answered op 3
+   * - power
+     - the transmit reset with words held, and a read of 0x008 whose byte 6 enters just after
+       the reset ends
+   * - ring, two seeds
+     - ID 0x5343_0202, a read and a write of 0x008 (op 2, data echoed), op 3 and ERROR[3] at
+       0x009, 0x00F, 0x010, 0x7FF and 0xA00, 0x000 and 0x007 as before
+
+The checks were seen to fail on wrong RTL (copies under build/badrtl): word_held without its
+waiting_valid term fails seven runs (conflicts: read 0x000b, expected 21), a counter that
+wraps fails conflicts (0x0c96 for 65535), a clear that does not clear fails three runs, and an
+ID of revision 0x01 fails ring and resets. Four wrong designs pass, and are weaknesses of the
+bench:
+
+- A count one edge late, and a clear that drops the count of its own edge. Seen from the
+  ports these equal a correct design whose ring access falls one edge earlier or later, and
+  the interface allows the access edge anywhere in its range (interface, "Register ring").
+- The arbiter without the hold term of its bank rule, and the arbiter reading the reader's
+  tap in a hold cycle. At COLUMNS = 2 every hold edge measured repeated a step of 1 modulo 8
+  (18,503 and 19,934 hold edges), so the reader then shows an even step, whose bank is busy
+  anyway, and no hold edge fell at step T - 1. The hold clauses of the rules cannot be told
+  apart at COLUMNS = 2. That the steps move with the holds is checked.
+
+The survivors are the release 1.1 ones under new numbers, because the patch adds lines ahead
+of them in the file list. The two mutants drawn in the new logic (93 and 108) are caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.2
+     - release 1.1
+     - reason
+   * - 21
+     - 21 (all modules)
+     - transmit clock gate enable stuck at 1 (as 20 above)
+   * - 22
+     - 22
+     - partition step valid for bypass taps (see "After the RTL change")
+   * - 25, 97
+     - 25, 96
+     - receive array's hold replay (as 0 and 96 above)
+   * - 92
+     - 92
+     - transmit reset not asserted in RESET (as 92 above)
+   * - 95
+     - 94
+     - interpolator build start (as 94 above)
+   * - 98
+     - 97
+     - ring request held, hidden by the frame spacing (as 97 above)
+   * - 103
+     - 102, 111
+     - the transmit array's valid chain (pair_word_end stuck at 1), whose pulses the top reads
+       in an assertion only (as 110 above)
+
+A run that starts a core reset in the middle of a read of 0x008 is not judged, because the
+bench's model cannot place that read's edge, and the tests avoid it. The bench takes a gain
+word that the port accepts at the edge at which the synchronized core reset takes hold as
+lost. The interface note does not say whether that edge may take a word. The release 1.1 RTL
+takes it (seed 2 of the resets run), so this stays an open point of the specification.
+
 Weaknesses found
 ----------------
 

@@ -3,11 +3,15 @@
 include = ["signoff/scm_eco.limits.toml", "signoff/scm_eco.frozen.toml"]
 design = "build/eco/src/design.json"
 
+# The ECO's build folder; a trial build elsewhere is judged with -D eco_build=FOLDER.
+[vars]
+eco_build = "build/scm_eco"
+
 # The patched RTL's synthesis, which the ECO brings into release 1.1's routed top.
 [files]
-synth = "build/scm_eco/1_synth.v"
-odb = "build/scm_eco/final.odb"
-gds = "build/scm_eco/final.gds"
+synth = "$eco_build/1_synth.v"
+odb = "$eco_build/final.odb"
+gds = "$eco_build/final.gds"
 
 [[mode]]
 name = "tx_on"
