@@ -212,7 +212,7 @@ signoff-scm_tx: final-scm_tx
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/scm_tx.toml --out build/signoff/scm_tx
 	$(call signoff_verdict,scm_tx)
 
-signoff-scm: final-scm bumps-scm
+signoff-scm: final-scm bumps-scm signoff-scm_tx
 	@rm -f build/signoff/scm/report.json
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/scm.toml --out build/signoff/scm
 	$(call signoff_verdict,scm)
