@@ -11,8 +11,11 @@ partition's abstract and the bump map, and it writes the folder afresh on every 
 Views
 -----
 
-flow/handoff.tcl writes the top's abstract, netlists and Liberty from build/scm/final.odb and
-build/scm/final.spef. The Makefile copies the rest from the stages that made them.
+flow/handoff.tcl writes the top's abstract, netlists and Liberty from the top's final database
+and SPEF, which for release 1.2 are the ECO's (build/scm_eco/final.odb and final.spef;
+HANDOFF_TOP=build/scm gives release 1.1's). The Makefile copies the rest from the stages that
+made them. Release 1.2's scm.lef is identical to release 1.1's, since the ECO moves no pin
+and no obstruction.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +25,7 @@ build/scm/final.spef. The Makefile copies the rest from the stages that made the
      - how it is written
    * - scm.gds
      - layout of the top, with the partition's layout merged in
-     - copy of build/scm/final.gds, streamed by KLayout in the final stage
+     - copy of the top's final.gds, streamed by KLayout in the final stage
    * - scm.lef
      - abstract of the top: signal pins on M4 and M5, supply pins on the M9 straps
      - write_abstract_lef -bloat_occupied_layers, obstructions then cut to the L
@@ -34,7 +37,7 @@ build/scm/final.spef. The Makefile copies the rest from the stages that made the
      - write_verilog -remove_cells
    * - scm.spef
      - parasitics of the routed top
-     - copy of build/scm/final.spef (extract_parasitics in the final stage)
+     - copy of the top's final.spef (extract_parasitics in the final stage)
    * - scm_<mode>_<corner>.sdc (9)
      - constraints of each mode at SS, TT and FF, self-contained, every port delay a number
      - write_sdc in the session of the Liberty view of the same name, port delays rewritten
@@ -43,7 +46,7 @@ build/scm/final.spef. The Makefile copies the rest from the stages that made the
      - copy of constraints/scm.upf
    * - bumps.csv
      - bump name, net and pad centre in um from the die corner, and pad size
-     - copy of build/scm/bumps.csv (flow/bumps.tcl)
+     - copy of build/scm/bumps.csv (flow/bumps.tcl, the same grid at release 1.2)
    * - scm_tx/scm_tx.lef, scm_tx/scm_tx.gds
      - abstract and layout of the partition
      - flow/abstract.tcl and the partition's final stage
@@ -177,7 +180,7 @@ The 2 ps tolerance comes from what separates the two figures when the view is ri
 from the same timer, parasitics and input drivers, and write_timing_model leaves out the
 derates, so the comparison is made without them. What remains is the linear reading of the
 seven-point load table, worth at most 0.4 ps on the T2 database, 0.37 ps on release 1.0
-(R1) and 0.36 ps on release 1.1 (R2), while setup and hold agree to 0.01 ps. The faults that the check must catch are an order of magnitude larger: the
+(R1) and 0.36 ps on release 1.1 (R2) and on release 1.2 (E1), while setup and hold agree to 0.01 ps. The faults that the check must catch are an order of magnitude larger: the
 double-counted port load above (7 to 27 ps) and the clock driver left in (13 to 17 ps).
 
 The clock-to-output arcs hold the latest arrival only, because write_timing_model writes one
