@@ -93,6 +93,7 @@ def main():
     parser.add_argument("top", type=Path, nargs="?", default=Path("build/signoff/scm/report.json"))
     parser.add_argument("partition", type=Path, nargs="?", default=Path("build/signoff/scm_tx/report.json"))
     parser.add_argument("--config-dir", type=Path, default=Path("signoff"))
+    parser.add_argument("--top-name", default="scm", help="scm, or scm_eco for the release 1.2 ECO")
     arguments = parser.parse_args()
     for argument in ("top", "partition"):
         path = getattr(arguments, argument)
@@ -102,7 +103,7 @@ def main():
     try:
         top = read_report(arguments.top)
         partition = read_report(arguments.partition)
-        for report, name in ((top, "scm"), (partition, "scm_tx")):
+        for report, name in ((top, arguments.top_name), (partition, "scm_tx")):
             if report.get("name") != name:
                 raise Missing(f"the report for {name} is named {report.get('name')}")
             condition(report, name, arguments.config_dir / f"{name}.toml")

@@ -131,7 +131,7 @@ if [ "$level" = scm ] || [ "$level" = scm_eco ]; then
   fi
 
   if wanted ir_total; then
-    run ir_total python3 scripts/ir_total.py "$top_signoff/report.json" "$partition_signoff/report.json"
+    run ir_total python3 scripts/ir_total.py --top-name "$level" "$top_signoff/report.json" "$partition_signoff/report.json"
     judge ir_total ir_total $?
   fi
 
