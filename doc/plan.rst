@@ -949,9 +949,10 @@ as released brings in 149 cells and reuses 25 nets, because a reuse that z3 refu
 the next candidate before the gate is copied.
 
 Clocking. held_count shares one enable, so it gets one clock gate, as the plan's rule asks
-(see "Clocks"), enabled during reset. Synthesis maps it to an ICGx1, which cannot drive 16
-clock pins within the clock slew limit, so the stage places an ICGx8DC, the cell of the tree
-stage's gate copies, at the middle of the 16 flops. Its clock pin and the two gain-port flops,
+(see "Clocks"), enabled during reset. Synthesis gates bits 15 to 1 with it and leaves bit 0,
+whose next state changes with every count, ungated. It maps the gate to an ICGx1, which
+cannot drive a group of clock pins within the clock slew limit, so the stage places an
+ICGx8DC, the cell of the tree stage's gate copies, at the middle of its flops. Its clock pin and the two gain-port flops,
 which load on every edge, are joined to the leaf net of the nearest existing register that
 synthesis clocks straight from clk, never to a gate's output, and the stage fails if a new
 clock pin would sit behind a gate. The tree itself is not changed.
