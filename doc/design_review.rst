@@ -500,3 +500,12 @@ Cases worked with no finding:
   COLUMNS = 2.
 
 Not worked: COLUMNS = 1 and 4, a gate-level or full-chip simulation, and any timing run.
+
+The rows' tests ran on run E1 (runs/release12.rst). The patched bench passes with the checks of
+E1, E7 and E8 in its conflicts, backpressure, resets, power and ring runs; the ECO stage
+traced every new clock pin to clk through buffers only (E2) and found the changed registers
+equal to eco/changes.txt (E6); the gate simulation of the ECO's netlist passed 24 of 24; the
+clock slew check read 70.5 ps at worst against 85 ps (E3); make scan-sim shifted chains of
+852, 852, 851 and 851 flops and sign-off's crossings passed (E4); and word_held was placed in
+the gain zone, with the SRAM gate enables passing sign-off's timing at SS (E5). The bench
+cannot tell the hold clauses of E1 apart at COLUMNS = 2 (runs/function.rst).

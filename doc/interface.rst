@@ -522,4 +522,6 @@ Each reset is taken through a two-stage synchronizer in its own clock domain. rs
 high at edge 0 releases the core at edge 2, and the first gain read of tap 0 is at edge 4.
 No port takes a transfer while the logic behind it is in reset: gain_ready and coef_valid are
 low during the core reset, and ring frames are dropped during the ring reset. Ring requests
-for this node during a core reset are answered with op 3.
+for this node during a core reset are answered with op 3. gain_ready is a register, so it is
+still high at the edge at which the synchronized core reset takes hold. A word offered at that
+edge is taken and lost with the port's other words, and never written or counted.

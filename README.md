@@ -141,15 +141,19 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
   about three and a half hours, is the next step; until it has run, release 1.2 is not
   released.
 - On E1 the make call's sign-off of scm_eco failed its frozen check once (two cells resized in
-  place were listed in except, which sign-off does not count as changes) and its own check
-  ir_total failed on the report's name; both scripts were fixed, the frozen check passes, and
-  the `--release` runs are the full judgement (runs/release12.rst).
+  place were listed in except, which sign-off does not count as changes), its own check
+  ir_total failed on the report's name, and the own checks of scm and scm_eco ended in a shell
+  syntax error because scripts/own_checks.sh was edited while they ran. The scripts were
+  fixed, the `--release` runs are the full sign-off judgement, and the own checks of both
+  levels were run again on their own (runs/release12.rst).
 - Four wrong designs pass the release 1.2 bench (runs/function.rst, "Release 1.2 bench"): a
   count one edge late or a clear that drops its own edge's count look, at the ports, like a
   ring access one edge away, which the interface allows; and at COLUMNS = 2 every hold edge
   repeats an odd step, so the hold clauses of the bank and window rules cannot be told apart.
-- The interface note does not say whether the gain port may take a word at the edge at which
-  the synchronized core reset takes hold; the RTL takes it and the bench treats it as lost.
+- The bench found that the interface note did not say whether the gain port takes a word at
+  the edge at which the synchronized core reset takes hold. The RTL takes it and loses it, the
+  bench treats it as lost, and the note now says so ("Resets"). The release 1.1 RTL is frozen,
+  so the behaviour stays.
 - The new counter's gate hangs on an existing leaf, which makes held_count the top's latest
   clk sink (297 ps at SS in tx_off, 6.5 ps after release 1.1's) and the skew 51.8 ps (46.8 ps).
 - The ECO's first repair round routes the whole design again on its guides, as every first
