@@ -198,7 +198,13 @@ scripts/own_checks.sh was edited for the ir_total change while both levels' own 
 running, and bash, which reads a script as it runs it, stopped at the end of both with
 "line 202: syntax error near unexpected token `fi'". Every check line of scm had passed. Both
 levels' own checks were therefore run again on their own, unchanged builds, at the fixed
-script: OWN_RERUN_LINE
+script (scripts/own_checks.sh scm_eco and scm, 22:34 to 23:00):
+
+.. code-block:: text
+
+   own checks scm_eco: PASS (clamps, ir_total 1.131%, utilization 52.3% / 55.1%, slvt 0.54%,
+                             flat_timing +10.6 / +1.0 ps, clock_slew 70.5 ps, vddtx_cut 3703 flops)
+   own checks scm: PASS (the same as release 1.1's R2 figures, vddtx_cut 3685 flops)
 
 ``make scan-sim`` on the ECO's final netlist shifted all eight chains with the new lengths:
 

@@ -18,7 +18,7 @@ in eco/ to a copy of the sources, synthesizes the copy, brings the changed cones
 (runs/release12.rst) made the ECO on release 1.1's databases of run R2, copied into the build
 folder with stage hashes equal to the present files. On that build `signoff run --release`
 gives SIGNOFF PASS at scm_tx, scm and scm_eco (the ECO's own configuration), and the own
-checks pass at all three. What E1 is not is one `make signoff` from an empty build/, because
+checks pass at all three (scm and scm_eco in runs of their own, see "Open"). What E1 is not is one `make signoff` from an empty build/, because
 release 1.1's databases were copied in rather than rebuilt; that call is the open item of
 release 1.2 (see "Open").
 
@@ -51,7 +51,7 @@ corner, and the notch at the top right left empty for the convolution engine's d
 | die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same |
 | static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) |
-| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | VDDTX_PENDING |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts |
 | clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs |
 | flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps |
 | sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco on E1; no single clean call yet |
