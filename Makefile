@@ -263,7 +263,7 @@ model-eco: eco-sources
 	cd build/eco/src && python3 -m pytest -q model/test_scm_model.py
 
 clean:
-	rm -rf build/scm_tx build/scm build/signoff-early
+	rm -rf build/scm_tx build/scm build/eco build/scm_eco build/signoff-early
 
 # HAND-OFF
 # The views for chip integration are gathered afresh in build/handoff on every call, with a

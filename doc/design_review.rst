@@ -509,3 +509,95 @@ clock slew check read 70.5 ps at worst against 85 ps (E3); make scan-sim shifted
 852, 852, 851 and 851 flops and sign-off's crossings passed (E4); and word_held was placed in
 the gain zone, with the SRAM gate enables passing sign-off's timing at SS (E5). The bench
 cannot tell the hold clauses of E1 apart at COLUMNS = 2 (runs/function.rst).
+
+Release 1.2 ECO stage review
+----------------------------
+
+After run E1 the ECO stage (flow/function_eco.tcl and .py, scripts/eco_sources.sh and
+scripts/eco_frozen.py) was read against run E1's inputs and outputs, with nine small database
+and synthesis pairs in the stage's own formats run through the planner. The planner run again
+on E1's inputs gave the same edits, chains and change list byte for byte. The findings below
+could make a wrong netlist or a silent skip on some other patch; none of them changed E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Only the D function of a kept register was compared. A register moved to a new gate
+       (enable e1 or e2) kept its old gate, and the new gate drove nothing.
+     - high
+     - Done: every matched register must keep its clock, the same port or a gate whose enable
+       z3 proves equal, or the stage fails.
+     - planner run on E1's inputs: 3,685 matched registers keep their clocks, 474 gate
+       enables proved equal
+   * - V2
+     - Gate enables were matched on random patterns only; a rare extra term was dropped.
+     - high
+     - Done, with V1: the enables are proved, the RTL-named SRAM gates too.
+     - as V1
+   * - V3
+     - An inverted register alias was used in the proofs but not in the built netlist.
+     - medium
+     - Done: a cone that reads an inverted alias gets an inverter.
+     - none on E1 (no inverted alias); the toy case of the review
+   * - V4
+     - New names were fixed counters, and a second ECO on this database would join new cells to
+       existing nets (odb returns NULL for a taken name, silently).
+     - medium
+     - Done: names skip every name in the database, and a creation that fails stops the edits.
+     - planner run on E1's inputs
+   * - V5
+     - A new register whose name another renamed register holds crashed the edits.
+     - low
+     - Done: the planner stops with the name.
+     - the toy case of the review
+   * - V6
+     - A macro that the patch removes was not noticed.
+     - medium
+     - Done: macros join the check for dropped cells.
+     - the toy case of the review
+   * - V7
+     - The offset check of eco_sources.sh could not fire under ``patch -s``.
+     - low
+     - Done: patch runs without -s, and an offset or fuzz in its log stops the build (a copy
+       of rtl/scm.sv shifted by one line gives "Hunk #1 succeeded at 128 (offset 1 line)").
+     - make eco-sources
+   * - V8
+     - The goal cells_moved - cells_resized reads -2 on E1, so a moved cell that was not resized
+       could hide behind resized cells that stayed.
+     - low
+     - Not changed: the [frozen] placement check fails on any start cell moved beyond except,
+       and signoff/scm_eco.toml says so.
+     - frozen check
+   * - V9
+     - The z3 files differed between identical runs (output ports taken in set order).
+     - low
+     - Done: ports in sorted order.
+     - planner run on E1's inputs
+   * - V10
+     - The stage's folder kept files of earlier runs, and make clean left build/eco and
+       build/scm_eco.
+     - low
+     - Done: the stage empties its folder, make clean removes both.
+     - make
+   * - V11
+     - The run record cited a commit that is not in the repository and wrote "buffers only"
+       where the code took any single-input cell; the plan left held_count[0] out of the
+       clocking text, and two comments overstated what the code does.
+     - low
+     - Done: the texts are corrected, and the clock trace now accepts only buffers and
+       inverters before a gate.
+     - reading
+
+Checked with no finding: every matched register's gate enable on E1 (464 gate pairs, all
+equal), the scan chains 3 to 7 of E1's final DEF against the order file, the 56 removed cells
+(all logic, no buffer, tie, clamp, clock, scan or dont_touch cell), new cells at least 2.1 um
+from every macro, multi-output cells and constants, and the stage's failure on a removed
+register, a changed output port and a new macro. Not checked: the placement, routing, repair
+and final stages themselves, and the contents of the patches.

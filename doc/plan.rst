@@ -948,14 +948,16 @@ at most twice the 152 cells added, and no cell moved that the ECO does not resiz
 as released brings in 149 cells and reuses 25 nets, because a reuse that z3 refuses now takes
 the next candidate before the gate is copied.
 
-Clocking. held_count shares one enable, so it gets one clock gate, as the plan's rule asks
-(see "Clocks"), enabled during reset. Synthesis gates bits 15 to 1 with it and leaves bit 0,
-whose next state changes with every count, ungated. It maps the gate to an ICGx1, which
-cannot drive a group of clock pins within the clock slew limit, so the stage places an
-ICGx8DC, the cell of the tree stage's gate copies, at the middle of its flops. Its clock pin and the two gain-port flops,
-which load on every edge, are joined to the leaf net of the nearest existing register that
-synthesis clocks straight from clk, never to a gate's output, and the stage fails if a new
-clock pin would sit behind a gate. The tree itself is not changed.
+Clocking. held_count shares one enable, so it gets one clock gate, as the plan's rule asks (see
+"Clocks"), enabled during reset. Synthesis gates bits 15 to 1 with it and leaves bit 0, whose
+next state changes with every count, ungated. It maps the gate to an ICGx1, which cannot drive
+a group of clock pins within the clock slew limit, so the stage places an ICGx8DC, the cell of
+the tree stage's gate copies, at the middle of its flops. Its clock pin, held_count[0] and the
+two gain-port flops, which load on every edge, are joined to the leaf net of the nearest
+existing register that synthesis clocks straight from clk, never to a gate's output, and the
+stage fails if a new clock pin would sit behind a gate. The tree itself is not changed. Every
+register that the ECO keeps must keep its clock, the same port or a gate whose enable z3 proves
+equal, since the stage does not move registers between gates.
 
 Scan. The new flops are scan flops on scan_enable. Each is spliced into one of the always-on
 clk chains 3 to 6, after the nearest flop of that chain that is neither a synchronizer's first

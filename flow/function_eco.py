@@ -488,7 +488,7 @@ def sinks(design):
         for (name, pin), direction in design.cell_pins(instance):
             if direction == "input" and not design.is_clock_pin(instance, pin) and pin not in ("SE", "SI"):
                 yield instance, pin
-    for port in design.outputs:
+    for port in sorted(design.outputs):
         yield "", port
 
 
@@ -586,6 +586,49 @@ def main():
     print(f"function_eco: registers matched in {round_number + 1} rounds, {len(confirmed)} unchanged, "
           f"{renamed} under other names")
 
+    # CLOCKS OF MATCHED REGISTERS
+    # A register keeps its clock: the same port, or a gate whose enable z3 proves equal to the
+    # enable of the gate that clocks it in the database. Gates named in the RTL (the SRAM
+    # wrappers') are proved the same way. The stage does not move a register to another gate,
+    # so any difference stops it.
+    def clock_source(design, instance):
+        net = design.pin_net.get((instance, "CLK"))
+        while True:
+            driver, driver_pin = design.drivers[net]
+            if driver == "":
+                return ("port", driver_pin)
+            if design.masters[driver].startswith("ICG"):
+                return ("gate", driver)
+            inputs = [key for key, direction in design.cell_pins(driver) if direction == "input"]
+            if len(inputs) != 1 or not design.masters[driver].startswith(("BUF", "INV", "HB")):
+                fail(f"the clock of {instance} passes {driver}, which is no buffer, inverter or gate")
+            net = design.pin_net[inputs[0]]
+
+    proof = Proof()
+    gate_pairs = {}
+    for name, (target, inverted) in sorted(alias.items()):
+        mine = clock_source(synthesis, name)
+        theirs = clock_source(database, target)
+        if mine[0] != theirs[0] or (mine[0] == "port" and mine[1] != theirs[1]):
+            fail(f"{name} is clocked by {mine[0]} {mine[1]}, its database register {target} by "
+                 f"{theirs[0]} {theirs[1]}; this stage does not move registers between clocks")
+        if mine[0] == "gate":
+            gate_pairs.setdefault((mine[1], theirs[1]), name)
+    for name in gates(synthesis):
+        if not automatic(name) and plain(name) in by_plain:
+            gate_pairs.setdefault((name, by_plain[plain(name)]), name)
+    ordered = sorted(gate_pairs)
+    queries = [(proof.net(synthesis, "synthesis", synthesis.pin_net[(mine, "ENA")], alias),
+                proof.net(database, "database", database.pin_net[(theirs, "ENA")], None), False)
+               for mine, theirs in ordered]
+    differing = [pair for pair, same in zip(ordered, proof.equal(queries, f"{arguments.out}/enables.smt2"))
+                 if not same]
+    if differing:
+        mine, theirs = differing[0]
+        fail(f"{len(differing)} gate pairs have other enables, the first {mine} against {theirs} "
+             f"(clocking {gate_pairs[differing[0]]})")
+    print(f"function_eco: {len(alias)} matched registers keep their clocks, {len(ordered)} gate enables proved equal")
+
     def existing(instance):
         if instance in alias:
             return alias[instance][0]
@@ -621,7 +664,6 @@ def main():
             changed.append((instance, pin, target))
         else:
             agreeing.append((instance, pin, target, bool(flip)))
-    proof = Proof()
     pairs = [(proof.net(synthesis, "synthesis", synthesis.pin_net[(instance, pin)], alias),
               proof.net(database, "database", database.pin_net[target], None), inverted)
              for instance, pin, target, inverted in agreeing]
@@ -641,15 +683,17 @@ def main():
             if database_values[database.pin_net[(name, "ENA")]] not in synthesis_enables]
     if lost:
         fail(f"{len(lost)} clock gates of the database have an enable that the synthesis lacks, the first {lost[0]}")
-    mapped = {existing(name) for name in synthesis.masters if synthesis.kind(name) == "sequential"}
+    mapped = {existing(name) for name in synthesis.masters if synthesis.kind(name) in ("sequential", "macro")}
     dropped = sorted(name for name in database.masters
-                     if database.kind(name) == "sequential" and name not in mapped
-                     and not database.masters[name].startswith("ICG"))
+                     if database.kind(name) in ("sequential", "macro") and database.pins_of.get(name)
+                     and name not in mapped and not database.masters[name].startswith("ICG"))
     if dropped:
         fail(f"{len(dropped)} registers or macros of the database are not in the synthesis, the first {dropped[0]}")
     for instance in added:
         if synthesis.kind(instance) != "sequential":
             fail(f"new macro {instance} cannot be added by this stage")
+        if not automatic(instance) and database_name(instance) in database.masters:
+            fail(f"new register {instance} has the name of an existing cell of another function")
     print(f"function_eco: {len(changed)} sinks with a new function, {len(added)} new registers and gates")
 
     # EXPECTED CHANGES
@@ -675,7 +719,8 @@ def main():
     def load_count(net):
         return sum(1 for instance, pin in database.net_pins[net] if database.directions[(instance, pin)] == "input")
 
-    # Among nets of one function, the one ahead of any repair or fanout buffers is taken.
+    # Among nets of one function, a net driven by a cell is taken before a port's own net, and
+    # then the one ahead of any repair or fanout buffers.
     def best(nets):
         def buffered(net):
             instance = database.drivers[net][0]
@@ -687,6 +732,8 @@ def main():
     # same function, and its gate is copied otherwise. Every reuse is proved. A refused one takes
     # the next candidate in the next attempt, and after three refusals the net is built from its
     # gate.
+    # A later ECO on this database starts its names after the ones in it.
+    taken_names = set(database.masters) | set(database.net_pins)
     refused = set()
     refused_pairs = set()
     refusals = collections.Counter()
@@ -698,8 +745,11 @@ def main():
         matched = set()
 
         def name_for(kind):
-            counters[kind] += 1
-            return f"eco_{kind}_{counters[kind]}"
+            while True:
+                counters[kind] += 1
+                name = f"eco_{kind}_{counters[kind]}"
+                if name not in taken_names:
+                    return name
 
         def create(instance):
             if instance in cells:
@@ -755,7 +805,15 @@ def main():
             if synthesis.kind(instance) != "comb":
                 match = existing(instance)
                 if match is not None and not synthesis.masters[instance].startswith("ICG"):
-                    references[net] = ("database", database.pin_net[(match, pin)])
+                    if alias.get(instance, ("", False))[1]:
+                        inverter = name_for("cell")
+                        output = name_for("net")
+                        cells[inverter] = {"name": inverter, "master": "INVx1_ASAP7_75t_L", "outputs": {"Y": output},
+                                           "inputs": {"A": ("database", database.pin_net[(match, pin)])},
+                                           "source": None}
+                        references[net] = ("new", output)
+                    else:
+                        references[net] = ("database", database.pin_net[(match, pin)])
                     return references[net]
                 create(instance)
                 return references[net]
@@ -902,8 +960,8 @@ def main():
                 fail(f"the clock net {leaf} chosen for {instance} comes from the gate {driver}")
             inputs = [key for key, direction in database.cell_pins(driver)
                       if direction == "input" and (not gate or key[1] == "CLK")]
-            if len(inputs) != 1:
-                fail(f"the clock net {leaf} chosen for {instance} comes from {driver}, not a buffer or gate")
+            if len(inputs) != 1 or not (gate or database.masters[driver].startswith(("BUF", "INV", "HB"))):
+                fail(f"the clock net {leaf} chosen for {instance} comes from {driver}, not a buffer, inverter or gate")
             trace = database.pin_net[inputs[0]]
         print(f"function_eco: {instance} clocked from {leaf} beside {nearest}, root {driver_pin}")
         clock_references[instance] = (pin, ("database", leaf))
@@ -1044,6 +1102,16 @@ def main():
     emit("  if {$net eq \"NULL\"} { error \"function_eco: no net $name\" }")
     emit("  return $net")
     emit("}")
+    emit("proc eco_new_net {name} {")
+    emit("  set net [odb::dbNet_create $::eco_block $name]")
+    emit("  if {$net eq \"NULL\"} { error \"function_eco: net $name exists already\" }")
+    emit("  return $net")
+    emit("}")
+    emit("proc eco_new_inst {master name} {")
+    emit("  set inst [odb::dbInst_create $::eco_block [$::eco_db findMaster $master] $name]")
+    emit("  if {$inst eq \"NULL\"} { error \"function_eco: cell $name ($master) cannot be made\" }")
+    emit("  return $inst")
+    emit("}")
     emit("proc eco_pin {inst pin} {")
     emit("  set iterm [[eco_inst $inst] findITerm $pin]")
     emit("  if {$iterm eq \"NULL\"} { error \"function_eco: no pin $inst/$pin\" }")
@@ -1063,7 +1131,7 @@ def main():
     emit("# NETS")
     new_nets = sorted({net for cell in cells.values() for net in cell["outputs"].values()})
     for net in new_nets:
-        emit(f"odb::dbNet_create $eco_block {net}")
+        emit(f"eco_new_net {net}")
     emit("")
     emit("# CELLS")
 
@@ -1074,7 +1142,7 @@ def main():
     for cell in sorted(cells.values(), key=lambda item: item["name"]):
         name = cell["name"]
         x, y = places[name]
-        emit(f"set inst [odb::dbInst_create $eco_block [$eco_db findMaster {cell['master']}] {tcl_word(name)}]")
+        emit(f"set inst [eco_new_inst {cell['master']} {tcl_word(name)}]")
         emit(f"$inst setLocation {x} {y}")
         emit("$inst setPlacementStatus PLACED")
         connections = dict(cell["inputs"])

@@ -5,6 +5,7 @@ source flow/platform.tcl
 
 set block [ord::get_db_block]
 set work $::env(BUILD)/eco
+file delete -force $work
 file mkdir $work $::env(BUILD)/reports
 set summary [open $::env(BUILD)/reports/8_function_eco.rpt w]
 

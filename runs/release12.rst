@@ -12,11 +12,12 @@ build/scm_eco.
 How the build was made
 ----------------------
 
-Run E1 is ``make final-scm_eco`` at commit fea5be1's stage inputs (the flow files of the ECO as
-committed in 2675af4 and fea5be1), in the main checkout's build folder. That folder held
+Run E1 is ``make final-scm_eco`` with the ECO's flow files of commit 920a494, in the main
+checkout's build folder. That folder held
 release 1.1's databases of run R2 (a fresh build of 0f61af3), copied in, and every release 1.1
-stage reported "up to date" against the present files, so their hashes equal R2's. The ECO
-stages ran from scratch:
+stage reported "up to date" against the present files, so their hashes equal R2's. The ECO's
+layout stages ran from scratch, and its synthesis was up to date from an earlier call on the
+same patched RTL:
 
 .. code-block:: text
 
@@ -62,7 +63,8 @@ The patch
      - 852, 852, 851, 851 flops (847 each in release 1.1)
 
 The new clock pins are each on the leaf net of the nearest register that synthesis clocks
-straight from clk, and the stage traced each net back to the clk port through buffers only:
+straight from clk, and the stage traced each net back to the clk port through buffers and no
+gate:
 
 .. code-block:: text
 
@@ -272,6 +274,14 @@ Found on the way
 - Start places. With every neighbour at equal weight, the counter's logic followed word_held
   and was legalized along the partition's top and right edges (E0). New flops' outputs now
   count a fifth for the gates they drive.
+
+After E1 the stage was reviewed (doc/design_review.rst, "Release 1.2 ECO stage review") and
+its checks tightened: kept registers must keep their clocks (3,685 did, 474 gate enables
+proved equal), inverted aliases get an inverter, new names skip every name in the database,
+dropped macros stop the stage. The planner of the tightened stage, run on E1's inputs, gave
+the same patch list, chains and edits as E1's, apart from the two creation procedures in
+edits.tcl, so E1's database stands for the stage as committed, whose hash now differs from the
+one E1 ran under.
 
 Not run for E1: a single ``make signoff`` from an empty build/ (release 1.1's databases were
 copied from R2's fresh build, not built in this folder).

@@ -18,12 +18,12 @@ if [ ${#patches[@]} -eq 0 ]; then
   exit 1
 fi
 for patch_file in "${patches[@]}"; do
-  if ! patch -p1 -d "$source_dir" --batch --forward --fuzz=0 --no-backup-if-mismatch -s < "$patch_file" > "$source_dir/patch.log" 2>&1; then
+  if ! patch -p1 -d "$source_dir" --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch_file" > "$source_dir/patch.log" 2>&1; then
     cat "$source_dir/patch.log"
     echo "eco_sources: $patch_file does not apply"
     exit 1
   fi
-  if grep -q "offset" "$source_dir/patch.log"; then
+  if grep -q -E "offset|fuzz" "$source_dir/patch.log"; then
     cat "$source_dir/patch.log"
     echo "eco_sources: $patch_file applies only at an offset"
     exit 1

@@ -1,5 +1,6 @@
-# The [frozen] table, with the cells that the ECO adds, removes or resizes, is generated from
-# the ECO's final database (scripts/eco_frozen.py).
+# The [frozen] table is generated from the final databases (scripts/eco_frozen.py). Its except
+# list names the cells that the ECO removes, resized cells that moved and the new clock sinks,
+# the only changes that the kept items count.
 include = ["signoff/scm_eco.limits.toml", "signoff/scm_eco.frozen.toml"]
 design = "build/eco/src/design.json"
 
@@ -179,6 +180,9 @@ sources.VSS = [
 figure = "cells_added"
 max = 304
 
+# A moved cell that was not resized can hide behind resized cells that stayed in place, so the
+# [frozen] placement check, which fails on any start cell moved or removed beyond except, is the
+# guard; this goal records the figure.
 [[goal]]
 figure = "cells_moved_beyond_resized"
 value = "cells_moved - cells_resized"
