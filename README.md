@@ -16,7 +16,9 @@ constraints and stages are unchanged and still build its databases; make applies
 in eco/ to a copy of the sources, synthesizes the copy, brings the changed cones into release
 1.1's routed top, and runs the existing repair rounds, fill and GDS in build/scm_eco. Run E1
 (runs/release12.rst) made the ECO on release 1.1's databases of run R2, copied into the build
-folder with stage hashes equal to the present files. On that build `signoff run --release`
+folder with stage hashes equal to the present files, with the ECO stage of commit 920a494. A
+review of the stage then tightened its checks (doc/design_review.rst, "Release 1.2 ECO stage
+review"), and the tightened stage gives the same edits on E1's inputs. On that build `signoff run --release`
 gives SIGNOFF PASS at scm_tx, scm and scm_eco (the ECO's own configuration), and the own
 checks pass at all three (scm and scm_eco in runs of their own, see "Open"). What E1 is not is one `make signoff` from an empty build/, because
 release 1.1's databases were copied in rather than rebuilt; that call is the open item of
