@@ -12,17 +12,17 @@ clean `make signoff` of release 1.2 has not been run yet.** Release 1.2 adds the
 register at ring address 0x008, which counts the gain words that the bank arbiter held back,
 and reads revision 0x02 in ID (doc/interface.rst, "Held words"). It is made as an ECO on
 release 1.1's routed and repaired top (doc/plan.rst, "Release 1.2 ECO"). Release 1.1's RTL,
-constraints and stages are unchanged and still build its databases; make applies the patches
-in eco/ to a copy of the sources, synthesizes the copy, brings the changed cones into release
+constraints and stages are unchanged and still build its databases; make applies the patches in
+eco/ to a copy of the sources, synthesizes the copy, brings the changed cones into release
 1.1's routed top, and runs the existing repair rounds, fill and GDS in build/scm_eco. Run E1
 (runs/release12.rst) made the ECO on release 1.1's databases of run R2, copied into the build
 folder with stage hashes equal to the present files, with the ECO stage of commit 920a494. A
 review of the stage then tightened its checks (doc/design_review.rst, "Release 1.2 ECO stage
-review"), and the tightened stage gives the same edits on E1's inputs. On that build `signoff run --release`
-gives SIGNOFF PASS at scm_tx, scm and scm_eco (the ECO's own configuration), and the own
-checks pass at all three (scm and scm_eco in runs of their own, see "Open"). What E1 is not is one `make signoff` from an empty build/, because
-release 1.1's databases were copied in rather than rebuilt; that call is the open item of
-release 1.2 (see "Open").
+review"), and the tightened stage gives the same edits on E1's inputs. On that build `signoff
+run --release`, at commit ce0f18a, gives SIGNOFF PASS at scm_tx, scm and scm_eco (the ECO's own configuration), and
+the own checks pass at all three (scm and scm_eco in runs of their own, see "Open"). What E1 is
+not is one `make signoff` from an empty build/, because release 1.1's databases were copied in
+rather than rebuilt; that call is the open item of release 1.2 (see "Open").
 
 Release 1.1 (commit 0f61af3, run R2) stays signed off as before: one `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone from an empty build/ gave SIGNOFF PASS at scm_tx and
@@ -87,7 +87,7 @@ run record runs/release12.rst; layout runs/scm_eco.png with the ECO's cells mark
 | registers and gates added | input_new, word_held, held_count[15:0], one ICGx8DC | the same list |
 | cells added | 169 (149 by the patch, 20 by the repair round) | at most 304, twice the 152 estimated |
 | cells removed, resized, moved | 56, 2, 0 | no cell moved but those resized |
-| nets rerouted | 271 by the patch; the repair round routed the whole design again on its guides, and 11,579 nets differ from release 1.1 | none |
+| nets rerouted | 271 by the patch; the repair round routed the whole design again on its guides, and 11,579 nets differ from release 1.1 | no goal |
 | setup / hold at the ECO stage | +3.6 / -10.2 ps after the patch, +10.6 / +4.9 ps after one repair round | met |
 | scan chains 3 to 6 | 852, 852, 851, 851 flops | within one flop of each other |
 | equivalence with the patched synthesis, RTL comparison | pass (signoff equiv and rtl) | pass |
