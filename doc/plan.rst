@@ -943,10 +943,10 @@ Size. The patched RTL synthesizes to 23,723 cells against release 1.1's 23,699, 
 flops and one more clock gate. The cone comparison on release 1.1's routed top brought in 152
 cells in its first trial (the 18 flops, the gate and 133 gates of logic), reusing 24 existing
 nets whose function z3 proves equal, and removed 56 gates of the old read mux and decode that
-nothing reads any more. The ECO's goals were set from that estimate before the first ECO run:
-at most twice the 152 cells added, and no cell moved that the ECO does not resize. The stage
-as released brings in 149 cells and reuses 25 nets, because a reuse that z3 refuses now takes
-the next candidate before the gate is copied.
+nothing reads any more. The ECO's goals were set from that estimate while the trial was still
+routing, before any ECO run had finished: at most twice the 152 cells added, and no cell moved
+that the ECO does not resize. The stage as released brings in 149 cells and reuses 25 nets,
+because a reuse that z3 refuses now takes the next candidate before the gate is copied.
 
 Clocking. held_count shares one enable, so it gets one clock gate, as the plan's rule asks (see
 "Clocks"), enabled during reset. Synthesis gates bits 15 to 1 with it and leaves bit 0, whose
