@@ -283,5 +283,24 @@ the same patch list, chains and edits as E1's, apart from the two creation proce
 edits.tcl, so E1's database stands for the stage as committed, whose hash now differs from the
 one E1 ran under.
 
+A fresh rebuild up to the patch
+-------------------------------
+
+To check that E1 stands for a build from an empty folder, a fresh clone of 9094492 ran ``make
+final-scm_eco CPUS=0-7`` from an empty build/ (call RC5, 23:01 on). By 00:14 it had rebuilt
+both levels of release 1.1 and reached the ECO's patch stage:
+
+- The partition's routed, repaired and final databases and its timing views equal R2's byte
+  for byte (its GDS differs only in KLayout's date).
+- The top's databases differ from R2's in bytes from placement on, but every cell, place,
+  orientation and connection of the placed top is the same in the same order, the stage
+  reports of global route and of the repair round are identical, and the repaired top's SPEF
+  equals R2's apart from its date line.
+- The patch stage exported the same database netlist as E1's and wrote the same edits, patch
+  list and scan order, byte for byte.
+
+The call was stopped with the session at the patch stage's routing, so it is not the single
+clean call that release 1.2 still needs.
+
 Not run for E1: a single ``make signoff`` from an empty build/ (release 1.1's databases were
 copied from R2's fresh build, not built in this folder).

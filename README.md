@@ -139,7 +139,9 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
 
 - Release 1.2 has not been built by one `make signoff` from an empty build/. E1's release 1.1
   databases were copied from R2's fresh build into a folder where every release 1.1 stage
-  reported up to date, and the ECO stages and sign-off ran there. The single call, which takes
+  reported up to date, and the ECO stages and sign-off ran there. A fresh call from an empty
+  build/ (RC5) rebuilt release 1.1 with the same routed parasitics as R2 and reached the same
+  patch edits as E1 before it was stopped (runs/release12.rst). The single call, which takes
   about three and a half hours, is the next step; until it has run, release 1.2 is not
   released.
 - On E1 the make call's sign-off of scm_eco failed its frozen check once (two cells resized in
