@@ -313,6 +313,18 @@ the partition rectangle or over the L.
      - 0
      - 0 beyond stock
      - 149 cells in, 56 out, 20 repair cells, 2 resized
+   * - E2
+     - 734a93e and eco/rtl.patch
+     - scm_eco
+     - release 1.2 (652483c): one make signoff from an empty build/ in a fresh clone, then
+       signoff run with --release at scm_tx, scm and scm_eco: SIGNOFF PASS (see
+       release12.rst)
+     - +10.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 beyond stock
+     - as E1, final DEFs equal to E1's
 
 Clock trees, from scripts/tree_report.sh on the routed databases (mean and spread of all
 registers of the clock, at SS) and the hold buffers of each level:
@@ -376,9 +388,9 @@ same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing scr
 figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
 function.rst (bench, coverage and mutants), fullpass-scm_tx.rst (F1 to F5), fullpass-scm.rst
-(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0 and E1, the release 1.2 ECO), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
+(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0, E1 and E2, the release 1.2 ECO), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
 at 72f9296 and F4 the run that wrote runs/signoff.csv.
 
 Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4, scm_tx_final.png
 the routed partition of R2, scm_final.png the routed top of R2, and scm_eco.png the top of
-E1 with the ECO's cells marked.
+E1 with the ECO's cells marked (E2's final top has the same cells in the same places).

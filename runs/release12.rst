@@ -1,5 +1,5 @@
-Release 1.2, functional ECO (run E1)
-====================================
+Release 1.2, functional ECO (runs E1 and E2)
+============================================
 
 Release 1.2 adds the HELD_WORDS register at 0x008 and reads revision 0x02 in ID (interface,
 "Held words"). It is made as a functional ECO on release 1.1's routed and repaired top, with
@@ -8,6 +8,81 @@ The patches in eco/ are applied to a copy of the sources, the copy is synthesize
 stage patch-scm_eco brings the changed cones into release 1.1's 9_eco.odb. The existing repair
 rounds (flow/eco.tcl) and final stage (flow/final.tcl) then run on the patched database in
 build/scm_eco.
+
+The single clean call (run E2)
+------------------------------
+
+Release 1.2 is the build of commit 652483c, made by one call in a fresh clone
+(/var/cache/serandite-e2) whose build/ was an empty folder and which had no sibling folder
+beside it:
+
+.. code-block:: text
+
+   make -j2 signoff CPUS=0-14 SIGNOFF_FLAGS=--record          00:25:45 to 02:48:01, exit 0
+
+It ran every stage from synthesis: release 1.1's partition and top (synth to final, the
+partition's views, the bumps), the patched sources and their synthesis, the ECO's patch
+stage, its repair round and final stage, then sign-off and the own checks of the three
+configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS scm_tx: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff-scm_tx: SIGNOFF PASS, own checks PASS
+   SIGNOFF PASS scm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   own checks scm: PASS (build/checks/scm/summary.txt)
+   SIGNOFF PASS scm_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   own checks scm_eco: PASS (build/checks/scm_eco/summary.txt)
+
+The lock check reads N/A in that call because the clone had no locked copy beside it to
+compare with; --record writes the figures instead of comparing them. The record it wrote left
+runs/signoff.csv unchanged at all three configurations, so the record commit stays ce0f18a.
+``signoff run --release`` then ran on E2's build in the main checkout at 652483c, with the
+locked copy beside it, each configuration with its own --out (build/signoff_release/NAME):
+
+.. code-block:: text
+
+   SIGNOFF PASS scm_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS scm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS scm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own checks of scm_eco in the same call:
+
+.. code-block:: text
+
+   clamps       PASS  74 outputs of u_tx, each through its own AND2 clamp outside the partition
+   ir_total     PASS  worst VSS 1.131% at 1.25 times the workload's power, both levels added (limit 3%)
+   utilization  PASS  placed: 52.3% of the L (limit 54%); final: 55.1% of the L
+   slvt         PASS  SLVT 0.54% of 45773 cells over both levels (limit 32%)
+   flat_timing  PASS  worst setup 10.6 ps (tx_on SS), worst hold 1.0 ps (tx_on FF), every mode at SS and FF
+   clock_slew   PASS  worst 70.5 ps (tx_on SS) in 9 of 9 runs, limit 85 ps
+   vddtx_cut    PASS  3703 flops monitored (512 joined late), bypass coefficients 2912 in cut 1
+                      and 3072 in cut 2, 1024 after return 1, 83 after return 2
+
+On E2's build, from the main checkout at 652483c (every stage reported up to date):
+
+.. code-block:: text
+
+   make scan-sim     chains 0 to 7 of release 1.1's top: 546, 545, 545, 847 x 4, 297; PASS
+                     chains of the ECO's top: 546, 545, 545, 852, 852, 851, 851, 297; PASS, 1108 cycles
+   make xprop-eco    XPROP PASS: 3000 cycles, no control output unknown
+   make handoff-check   34 files; check_views: PASS, clock tree paths within 3.14 ps of the
+                        flat netlist, Liberty arcs within 0.36 ps of the routed database; the
+                        report equals E1's line for line, and scm.lef equals E1's
+
+E2's sign-off figures equal E1's in every digit that the records carry (setup +10.6 ps,
+hold +4.9 ps, latency 262.2 ps, skew 51.8 ps, port skew 25.8 ps, clock pin slew 22.0 ps, IR
+0.80%, power 61.26 mW, 169 cells added, 56 removed, 2 resized, 0 moved, 11,579 nets rerouted).
+The patch stage, now the reviewed one, printed the same matching, proofs, reuse attempts and
+clock leaves as E1's (below), with one more line, the kept clocks that the review added
+("3685 matched registers keep their clocks, 474 gate enables proved equal"). Its patch list,
+scan order and chains equal E1's, its edits differ only by the checked creation procedures
+(review V4), and the repair round's summary is the same line for line. The final DEFs of
+scm_tx, scm and scm_eco equal E1's byte for byte, and the final SPEF of scm_eco equals E1's
+apart from its date. The partition's databases equal E1's byte for byte; the top's differ in
+bytes from placement on (4_place.odb), as RC5 found (below). scripts/eco_frozen.py on E2's final tops wrote a [frozen] table identical to the
+committed signoff/scm_eco.frozen.toml. The figures of the sections below are E1's and hold for
+E2 as they stand.
 
 How the build was made
 ----------------------
@@ -300,7 +375,7 @@ both levels of release 1.1 and reached the ECO's patch stage:
   list and scan order, byte for byte.
 
 The call was stopped with the session at the patch stage's routing, so it is not the single
-clean call that release 1.2 still needs.
+clean call; E2 (above) is.
 
-Not run for E1: a single ``make signoff`` from an empty build/ (release 1.1's databases were
-copied from R2's fresh build, not built in this folder).
+E1 was not a single ``make signoff`` from an empty build/, since release 1.1's databases were
+copied from R2's fresh build rather than built in its folder. E2 (above) is that call.

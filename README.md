@@ -7,22 +7,22 @@ convolution engine. The transmit side sits in its own switched supply, VDD_TX, a
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
 at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
 
-**Status: release 1.2 built as a functional ECO and passing sign-off on that build; the single
-clean `make signoff` of release 1.2 has not been run yet.** Release 1.2 adds the HELD_WORDS
+**Status: release 1.2 signed off (run E2, commit 652483c).** Release 1.2 adds the HELD_WORDS
 register at ring address 0x008, which counts the gain words that the bank arbiter held back,
 and reads revision 0x02 in ID (doc/interface.rst, "Held words"). It is made as an ECO on
 release 1.1's routed and repaired top (doc/plan.rst, "Release 1.2 ECO"). Release 1.1's RTL,
 constraints and stages are unchanged and still build its databases; make applies the patches in
 eco/ to a copy of the sources, synthesizes the copy, brings the changed cones into release
-1.1's routed top, and runs the existing repair rounds, fill and GDS in build/scm_eco. Run E1
-(runs/release12.rst) made the ECO on release 1.1's databases of run R2, copied into the build
-folder with stage hashes equal to the present files, with the ECO stage of commit 920a494. A
-review of the stage then tightened its checks (doc/design_review.rst, "Release 1.2 ECO stage
-review"), and the tightened stage gives the same edits on E1's inputs. On that build `signoff
-run --release`, at commit ce0f18a, gives SIGNOFF PASS at scm_tx, scm and scm_eco (the ECO's own configuration), and
-the own checks pass at all three (scm and scm_eco in runs of their own, see "Open"). What E1 is
-not is one `make signoff` from an empty build/, because release 1.1's databases were copied in
-rather than rebuilt; that call is the open item of release 1.2 (see "Open").
+1.1's routed top, and runs the existing repair rounds, fill and GDS in build/scm_eco.
+
+Run E2 (runs/release12.rst) is one `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone
+of 652483c with an empty build/: it rebuilt release 1.1's partition and top, ran the ECO and
+gave SIGNOFF PASS with every own check at scm_tx, scm and scm_eco (the ECO's own
+configuration), and left runs/signoff.csv unchanged, so the record commit is ce0f18a. `signoff
+run --release` then passed at all three configurations on E2's build at 652483c (28, 30 and 31
+checks), and so did `make scan-sim`, `make xprop-eco` and `make handoff-check`. E2's figures
+equal those of the earlier build E1, which had made the ECO on release 1.1's databases copied
+from run R2, and its final DEFs equal E1's byte for byte.
 
 Release 1.1 (commit 0f61af3, run R2) stays signed off as before: one `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone from an empty build/ gave SIGNOFF PASS at scm_tx and
@@ -36,7 +36,7 @@ corner, and the notch at the top right left empty for the convolution engine's d
 
 ## Targets
 
-| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E1, ECO on R2) |
+| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) |
 |---|---|---|---|---|
 | core clock | 941 ps (1.0625 GHz), 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) |
 | hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) |
@@ -45,7 +45,7 @@ corner, and the notch at the top right left empty for the convolution engine's d
 | clock skew at port registers | 47 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps |
 | clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps |
 | clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs |
-| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on E1's final top |
+| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top |
 | tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 |
 | tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 |
 | SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% |
@@ -56,7 +56,7 @@ corner, and the notch at the top right left empty for the convolution engine's d
 | VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts |
 | clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs |
 | flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps |
-| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco on E1; no single clean call yet |
+| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) |
 
 ## Release 1.2
 
@@ -81,7 +81,7 @@ run record runs/release12.rst; layout runs/scm_eco.png with the ECO's cells mark
   patched synthesis for equivalence, a [frozen] table against release 1.1's final top
   (generated by scripts/eco_frozen.py) and its own goals.
 
-| ECO figure (E1) | value | goal |
+| ECO figure (E2, equal to E1) | value | goal |
 |---|---|---|
 | registers with a new next state | response_data[15:0], response_done, error[3] | the list in eco/changes.txt |
 | registers and gates added | input_new, word_held, held_count[15:0], one ICGx8DC | the same list |
@@ -124,7 +124,9 @@ commit's runs/signoff.csv (runs/release.rst).
 
 `make handoff` gathers the views in build/handoff with a manifest of checksums, and `make
 handoff-check` reads them back and compares the top's Liberty views with the routed database
-(doc/handoff.rst). Release 1.1's manifest and check results are in runs/release11.rst.
+(doc/handoff.rst). The views come from the ECO's database (release 1.2); `HANDOFF_TOP=build/scm`
+gives release 1.1's. Release 1.2's check results are in runs/release12.rst (E2) and release
+1.1's manifest and results in runs/release11.rst.
 
 | view | files |
 |---|---|
@@ -137,19 +139,6 @@ handoff-check` reads them back and compares the top's Liberty views with the rou
 
 ## Open
 
-- Release 1.2 has not been built by one `make signoff` from an empty build/. E1's release 1.1
-  databases were copied from R2's fresh build into a folder where every release 1.1 stage
-  reported up to date, and the ECO stages and sign-off ran there. A fresh call from an empty
-  build/ (RC5) rebuilt release 1.1 with the same routed parasitics as R2 and reached the same
-  patch edits as E1 before it was stopped (runs/release12.rst). The single call, which takes
-  about three and a half hours, is the next step; until it has run, release 1.2 is not
-  released.
-- On E1 the make call's sign-off of scm_eco failed its frozen check once (two cells resized in
-  place were listed in except, which sign-off does not count as changes), its own check
-  ir_total failed on the report's name, and the own checks of scm and scm_eco ended in a shell
-  syntax error because scripts/own_checks.sh was edited while they ran. The scripts were
-  fixed, the `--release` runs are the full sign-off judgement, and the own checks of both
-  levels were run again on their own (runs/release12.rst).
 - Four wrong designs pass the release 1.2 bench (runs/function.rst, "Release 1.2 bench"): a
   count one edge late or a clear that drops its own edge's count look, at the ports, like a
   ring access one edge away, which the interface allows; and at COLUMNS = 2 every hold edge
@@ -223,7 +212,7 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 1.1 took 17 minutes for the partition and 45 minutes for the top from floorplan on 8 cores |
+| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 1.1 took 17 minutes for the partition and 45 minutes for the top from floorplan on 8 cores; E2's `make -j2 signoff` of all three configurations from an empty build/ took 2 hours 22 minutes on 15 cores |
 | `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run of scm_tx, scm and scm_eco, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, in a run of its own |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
 | `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
