@@ -40,7 +40,7 @@ FINAL_GDS := final.gds
 .PHONY: synth-scm floorplan-scm pdn-scm bumps-scm place-scm
 .PHONY: cts-scm_tx route-scm_tx eco-scm_tx final-scm_tx signoff-scm_tx
 .PHONY: cts-scm route-scm eco-scm final-scm signoff-scm
-.PHONY: ci-flow early test model model-eco clean
+.PHONY: ci-flow early test model clean
 
 # STAGE RUNNER
 # A stage runs again only when the hash of its inputs differs from the one kept beside its
@@ -121,10 +121,8 @@ scan-scm: place-scm
 	$(call stage,scm,scan,cat flow/scan.tcl flow/platform.tcl constraints/scm_scan_shift.sdc build/scm/place.hash,$(SCAN_DB),$(OPENROAD) flow/scan.tcl)
 
 # The shift simulation of both stitched levels takes about three minutes, so CI leaves it out.
-# It runs on release 1.1's stitched databases and then on the ECO's final netlist.
 scan-sim: scan-scm_tx scan-scm
 	scripts/scan_sim.sh
-	$(MAKE) scan-sim-eco
 
 # BACK END
 # Clock tree, global and detailed route, the ECO on the routed database, then fill and GDS.
@@ -158,34 +156,6 @@ eco-scm: route-scm
 final-scm: eco-scm final-scm_tx
 	$(call stage,scm,final,cat flow/final.tcl flow/add_shapes.py flow/platform.tcl build/scm/eco.hash build/scm_tx/final.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
 
-# RELEASE 1.2 ECO
-# Release 1.1's stages above build its databases unchanged. The patches in eco/ are applied to a
-# copy of the sources, the patched RTL is synthesized, and the ECO brings its changed cones into
-# release 1.1's routed and repaired top, which then takes the usual repair rounds, fill and GDS.
-# The stages hash the patched files by content, so that a bench patch alone does not rerun the
-# layout.
-.PHONY: eco-sources synth-scm_eco patch-scm_eco eco-scm_eco final-scm_eco signoff-scm_eco
-
-ECO_JSON := build/eco/src/design.json
-ECO_RTL = $(shell jq -r '.files[]' $(ECO_JSON))
-ECO_INPUTS = scripts/eco_sources.sh $(sort $(wildcard eco/*.patch)) rtl/*.sv sim/*.v tb/*.sv model/*.py design.json \
-  designs/*.json $(sort $(shell find tests/cases -type f))
-
-eco-sources:
-	$(call stage,eco,sources,cat $(ECO_INPUTS),src/design.json,scripts/eco_sources.sh)
-
-synth-scm_eco: eco-sources
-	$(call stage,scm_eco,synth,cat flow/synth.tcl $(ECO_RTL); jq -c '$(SYNTH_KEYS)' $(ECO_JSON),1_synth.v,env DESIGN=scm DESIGN_JSON=$(ECO_JSON) $(YOSYS) -c flow/synth.tcl)
-
-patch-scm_eco: synth-scm_eco eco-scm
-	$(call stage,scm_eco,patch,cat flow/function_eco.tcl flow/function_eco.py flow/platform.tcl eco/changes.txt build/scm_eco/synth.hash build/scm/eco.hash $(TX_VIEWS),8_route.odb,env DESIGN=scm $(OPENROAD) flow/function_eco.tcl)
-
-eco-scm_eco: patch-scm_eco
-	$(call stage,scm_eco,eco,cat flow/eco.tcl flow/sessions.sh flow/platform.tcl $(TOP_SDC) build/scm_eco/patch.hash,$(ECO_DB),env DESIGN=scm flow/sessions.sh flow/eco.tcl)
-
-final-scm_eco: eco-scm_eco final-scm_tx
-	$(call stage,scm_eco,final,cat flow/final.tcl flow/add_shapes.py flow/platform.tcl build/scm_eco/eco.hash build/scm_tx/final.hash,$(FINAL_GDS),env DESIGN=scm $(OPENROAD) flow/final.tcl)
-
 # SIGN-OFF
 # The top's run needs a passing run of the partition under build/signoff (check levels).
 # signoff exits 0 on OPEN, so the verdict is read from its report, and the old report is removed
@@ -205,7 +175,7 @@ define signoff_verdict
 endef
 
 .PHONY: signoff
-signoff: signoff-scm_tx signoff-scm signoff-scm_eco
+signoff: signoff-scm_tx signoff-scm
 
 signoff-scm_tx: final-scm_tx
 	@rm -f build/signoff/scm_tx/report.json
@@ -216,54 +186,6 @@ signoff-scm: final-scm bumps-scm signoff-scm_tx
 	@rm -f build/signoff/scm/report.json
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/scm.toml --out build/signoff/scm
 	$(call signoff_verdict,scm)
-
-signoff-scm_eco: final-scm_eco bumps-scm signoff-scm_tx
-	@rm -f build/signoff/scm_eco/report.json
-	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/scm_eco.toml --out build/signoff/scm_eco
-	$(call signoff_verdict,scm_eco)
-
-# The [frozen] table of signoff/scm_eco.toml and the layout picture of the ECO are generated
-# from the final databases and committed.
-.PHONY: eco-record
-eco-record: final-scm_eco final-scm
-	python3 scripts/eco_frozen.py build/scm/final.def build/scm_eco/final.def signoff/scm_eco.frozen.toml
-	CHECK_DB=build/scm_eco/final.odb START_LIST=build/scm_eco/eco/database.txt PICTURE=build/scm_eco/reports/eco.svg \
-	  openroad -no_init -exit scripts/eco_picture.tcl
-	convert build/scm_eco/reports/eco.svg -colors 32 runs/scm_eco.png
-
-# The shift simulation through every chain of the ECO's final netlist, with the new chain
-# lengths, and the four-state simulation of the patched RTL.
-.PHONY: scan-sim-eco xprop-eco
-scan-sim-eco: final-scm_eco scan-scm_tx
-	@mkdir -p build/scan/eco
-	@echo "read_db build/scm_eco/final.odb; write_verilog -remove_cells {$(foreach flavor,R L SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor) TAPCELL_ASAP7_75t_$(flavor))} build/scan/eco/scm.v" > build/scan/eco/write_top.tcl
-	openroad -no_init -exit build/scan/eco/write_top.tcl > build/scan/eco/write_top.log 2>&1
-	TOP_BUILD=build/scm_eco TOP_NETLIST=build/scan/eco/scm.v SCAN_SIM_DIR=build/scan/eco scripts/scan_sim.sh
-
-xprop-eco: eco-sources
-	RTL_FILES="$$(jq -r '.files[] ' $(ECO_JSON) | tr '\n' ' ')" XPROP_DIR=build/xprop_eco scripts/xprop.sh
-
-# CHECKS
-ci-flow:
-	$(MAKE) place-scm ABSTRACT_FROM=place
-
-early: place-scm_tx place-scm
-	$(SIGNOFF_RUN) signoff/scm_tx.toml --early build/scm_tx/$(PLACE_DB) --out build/signoff-early/scm_tx
-	$(SIGNOFF_RUN) signoff/scm.toml --early build/scm/$(PLACE_DB) --out build/signoff-early/scm
-
-test:
-	$(SIGNOFF_RUN) signoff/scm_tx.toml --only lock,design,bench
-	$(SIGNOFF_RUN) signoff/scm.toml --only lock,design,bench
-
-# The model's tests also check that the committed bench vectors are the generator's.
-model:
-	python3 -m pytest -q model/test_scm_model.py
-
-model-eco: eco-sources
-	cd build/eco/src && python3 -m pytest -q model/test_scm_model.py
-
-clean:
-	rm -rf build/scm_tx build/scm build/eco build/scm_eco build/signoff-early
 
 # HAND-OFF
 # The views for chip integration are gathered afresh in build/handoff on every call, with a
@@ -277,11 +199,9 @@ handoff_entry = test -s $(HANDOFF)/$(1) || { echo "handoff: $(1) is missing or e
 
 .PHONY: handoff handoff-check
 
-# The views of release 1.2 come from the ECO's database. HANDOFF_TOP=build/scm gives release
-# 1.1's.
-HANDOFF_TOP ?= build/scm_eco
+HANDOFF_TOP ?= build/scm
 
-handoff: final-scm_eco final-scm final-scm_tx abstract-scm_tx bumps-scm
+handoff: final-scm final-scm_tx abstract-scm_tx bumps-scm
 	@test "$(ABSTRACT_FROM)" = final || { echo "handoff: the partition's views must come from its routed database"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/scm_tx

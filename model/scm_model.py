@@ -1,3 +1,5 @@
+import bisect
+
 # SIZES
 SIZE = 8                 # matrix rows and columns
 WORDS = 32               # words per matrix
@@ -205,3 +207,127 @@ def position_sequence(step, receive_loaded, transmit_loaded, count, later_loads=
             position, receive_loaded, transmit_loaded, _ = advance_position(
                 position, step, receive_loaded, transmit_loaded, transmit_started)
     return sequence
+
+
+# GAIN PORT
+# Edges count from edge 0 of the core reset release. A hold edge repeats the step of the edge
+# before it, and hold_edges is a sorted list.
+FIRST_TAKE = 3           # gain_ready rises at edge 2
+FIRST_READ = 4           # R(0) of the first sweep
+LATE_STEPS = 33          # word 0 of tap n waits from step T - 33 of tap n - 1
+
+
+def tap_steps(columns):
+    if columns not in (1, 2, 4):
+        raise ValueError(f"COLUMNS {columns} is not 1, 2 or 4")
+    return 512 // columns
+
+
+def check_holds(hold_edges):
+    hold_edges = sorted(set(hold_edges))
+    if hold_edges and hold_edges[0] <= FIRST_READ:
+        raise ValueError(f"hold edge {hold_edges[0]} comes before a step to repeat")
+    return hold_edges
+
+
+def reader_step(edge, columns, hold_edges):
+    """Tap, step and hold flag of the gain read at an edge, or None before R(0)."""
+    earlier_holds = bisect.bisect_left(hold_edges, edge)
+    hold = earlier_holds < len(hold_edges) and hold_edges[earlier_holds] == edge
+    issued = edge - FIRST_READ - earlier_holds - hold
+    if issued < 0:
+        return None
+    steps = tap_steps(columns)
+    return issued // steps % TAPS, issued % steps, hold
+
+
+def write_allowed(edge, address, columns, hold_edges):
+    reading = reader_step(edge, columns, hold_edges)
+    if reading is None:
+        return True
+    read_tap, step, hold = reading
+    tap = address >> 5
+    bank_read = hold or columns == 4 or step % 2 == 0
+    if read_tap == tap or (read_tap % 4 == tap % 4 and bank_read):
+        return False
+    late = step >= tap_steps(columns) - LATE_STEPS
+    return not (address & 0x1F == 0 and read_tap == (tap - 1) % TAPS and late)
+
+
+def write_edge(edge, address, last_write, columns, hold_edges):
+    write = max(edge, last_write) + 1
+    while not write_allowed(write, address, columns, hold_edges):
+        write += 1
+    return write
+
+
+def gain_ready(edge, taken, writes):
+    """gain_ready as sampled at an edge, from the words taken before it and their write edges."""
+    if edge < FIRST_TAKE:
+        return False
+    waiting = [write for (taken_edge, _), write in zip(taken, writes) if taken_edge <= edge - 2]
+    return not waiting or waiting[-1] <= edge - 1
+
+
+def gain_takes(columns, hold_edges, offers):
+    """Edges at which the port takes offered words.
+
+    offers lists (edge, gain_addr) in order. Each word is offered from its edge, or from the
+    edge after the word before it was taken, until it is taken. Returns (edge, gain_addr) pairs.
+    """
+    hold_edges = check_holds(hold_edges)
+    taken = []
+    writes = []
+    for edge, address in offers:
+        if taken:
+            edge = max(edge, taken[-1][0] + 1)
+        while not gain_ready(edge, taken, writes):
+            edge += 1
+        writes.append(write_edge(edge, address, writes[-1] if writes else 0, columns, hold_edges))
+        taken.append((edge, address))
+    return taken
+
+
+def gain_writes(columns, hold_edges, taken):
+    """Write edge of each word taken, and the edges at which HELD_WORDS counts.
+
+    taken lists (edge, gain_addr) in the order taken. A word is held, and counts at t + 2, when
+    it is taken at t and not written at t + 1.
+    """
+    hold_edges = check_holds(hold_edges)
+    writes = []
+    for number, (edge, address) in enumerate(taken):
+        if number and edge <= taken[number - 1][0]:
+            raise ValueError(f"word {number} is not taken after the word before it")
+        if not gain_ready(edge, taken[:number], writes):
+            raise ValueError(f"word {number} is taken at edge {edge} with gain_ready low")
+        writes.append(write_edge(edge, address, writes[-1] if writes else 0, columns, hold_edges))
+    counts = [edge + 2 for (edge, _), write in zip(taken, writes) if write > edge + 1]
+    return writes, counts
+
+
+# HELD WORDS
+HELD_LIMIT = 0xFFFF
+
+
+def held_words(edges, count_edges, clear_edges=(), reset_edges=(), value=0):
+    """HELD_WORDS after each of the edges, from value before the first.
+
+    A read with access edge e returns the value after edge e - 1. The core reset is given by
+    the edges at which it is sampled. It lasts at least two edges, so the counts of words taken
+    before it fall inside it and are lost.
+    """
+    count_edges = set(count_edges)
+    clear_edges = set(clear_edges)
+    reset_edges = set(reset_edges)
+    values = {}
+    for edge in edges:
+        if edge in reset_edges:
+            value = 0
+        else:
+            if edge in clear_edges:
+                value = 0
+            if edge in count_edges:
+                value = min(value + 1, HELD_LIMIT)
+        values[edge] = value
+    return values

@@ -127,6 +127,8 @@ module scm (
   logic        tx_copy_select;
   logic        coef_enable;
 
+  logic word_held;
+
   scm_regs u_regs (
     .clk             (clk),
     .rst             (rst),
@@ -161,7 +163,8 @@ module scm (
     .tx_build_half   (tx_build_half),
     .rx_copy_select  (rx_copy_select),
     .tx_copy_select  (tx_copy_select),
-    .coef_enable     (coef_enable)
+    .coef_enable     (coef_enable),
+    .word_held       (word_held)
   );
 
   // POWER CONTROLLER
@@ -216,7 +219,8 @@ module scm (
     .write_valid     (bank_write_valid),
     .write_bank      (bank_write_bank),
     .write_address   (bank_write_address),
-    .write_data      (bank_write_data)
+    .write_data      (bank_write_data),
+    .word_held       (word_held)
   );
 
   // GAIN BANKS

@@ -20,7 +20,9 @@ module scm_gain_port (
   output logic        write_valid,
   output logic [1:0]  write_bank,
   output logic [7:0]  write_address,
-  output logic [63:0] write_data
+  output logic [63:0] write_data,
+  // held word count
+  output logic        word_held
 );
 
   // INPUT REGISTER
@@ -109,6 +111,21 @@ module scm_gain_port (
       end
       waiting_valid <= waiting_next;
       gain_ready <= !waiting_next;
+    end
+  end
+
+  // HELD WORDS
+  // A word in the input register is the candidate only in its first cycle, because it stays
+  // there only behind a busy holding register.
+  logic input_new;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_new <= 1'b0;
+      word_held <= 1'b0;
+    end else begin
+      input_new <= gain_ready && gain_valid;
+      word_held <= input_new && (waiting_valid || !grant);
     end
   end
 

@@ -37,9 +37,10 @@ package scm_pkg;
   localparam logic [11:0] REG_STATUS      = 12'h005;
   localparam logic [11:0] REG_ERROR       = 12'h006;
   localparam logic [11:0] REG_SWEEP_COUNT = 12'h007;
+  localparam logic [11:0] REG_HELD_WORDS  = 12'h008;
   localparam logic [3:0]  REG_RX_ROOTS    = 4'h8;      // address[11:8]
   localparam logic [3:0]  REG_TX_ROOTS    = 4'h9;
-  localparam logic [31:0] ID_VALUE = {16'h5343, 8'(COLUMNS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5343, 8'(COLUMNS), 8'h02};
 
   // RING
   localparam int FRAME_BYTES = 7;

@@ -37,13 +37,16 @@ module scm_regs (
   output logic        tx_build_half,
   output logic        rx_copy_select,
   output logic        tx_copy_select,
-  output logic        coef_enable
+  output logic        coef_enable,
+  // gain port
+  input  logic        word_held
 );
 
   import scm_pkg::*;
 
   // DECODE
   logic       register_space;
+  logic       held_words;
   logic       rx_roots;
   logic       tx_roots;
   logic       unmapped;
@@ -51,9 +54,10 @@ module scm_regs (
   logic [1:0] root_slot;
 
   assign register_space = access_address[11:3] == 9'd0;
+  assign held_words = access_address == REG_HELD_WORDS;
   assign rx_roots = access_address[11:8] == REG_RX_ROOTS;
   assign tx_roots = access_address[11:8] == REG_TX_ROOTS;
-  assign unmapped = !register_space && !rx_roots && !tx_roots;
+  assign unmapped = !register_space && !held_words && !rx_roots && !tx_roots;
   assign register_index = access_address[2:0];
   assign root_slot = access_address[7:6];
 
@@ -70,6 +74,23 @@ module scm_regs (
                      && register_index == REG_DROP_LOADED[2:0];
   assign write_error = access_valid && access_write && register_space
                     && register_index == REG_ERROR[2:0];
+
+  // HELD WORDS
+  // A clear keeps the word counted at its own edge.
+  logic        write_held;
+  logic [15:0] held_count;
+
+  assign write_held = access_valid && access_write && held_words;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_count <= 16'd0;
+    end else if (write_held) begin
+      held_count <= {15'd0, word_held};
+    end else if (word_held && held_count != 16'hFFFF) begin
+      held_count <= held_count + 1'b1;
+    end
+  end
 
   // BOOKKEEPING
   logic [1:0]  drop_index;
@@ -237,7 +258,13 @@ module scm_regs (
   always_ff @(posedge clk) begin
     if (access_valid) begin
       response_done <= !refused && !bad_access;
-      response_data <= (access_write || !register_space) ? 32'd0 : read_value;
+      if (access_write || !(register_space || held_words)) begin
+        response_data <= 32'd0;
+      end else if (held_words) begin
+        response_data <= {16'd0, held_count};
+      end else begin
+        response_data <= read_value;
+      end
     end
   end
 

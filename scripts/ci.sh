@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: model, sign-off function groups at both levels and of the release 1.2 patch, the flow through placement,
+# Landing checks: model, sign-off function groups at both levels, the flow through placement,
 # early sign-off on the placed databases, and the floorplan and scan targets.
 set -u
 cd "$(dirname "$0")/.."
@@ -26,12 +26,6 @@ step model make model
 step xprop scripts/xprop.sh
 step function-scm_tx signoff run signoff/scm_tx.toml --only lock,design,bench,coverage,mutants --out build/ci/scm_tx
 step function-scm signoff run signoff/scm.toml --only lock,design,bench,coverage,mutants --out build/ci/scm
-
-# Release 1.2: the patches applied to a copy, the patched model, RTL and bench.
-step eco-sources make eco-sources
-step model-eco make model-eco
-step xprop-eco make xprop-eco
-step function-scm_eco signoff run signoff/scm_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/scm_eco
 
 # The flow runs through placement and scan stitching; the top is placed against the placed
 # partition's abstract.

@@ -93,7 +93,7 @@ def main():
     parser.add_argument("top", type=Path, nargs="?", default=Path("build/signoff/scm/report.json"))
     parser.add_argument("partition", type=Path, nargs="?", default=Path("build/signoff/scm_tx/report.json"))
     parser.add_argument("--config-dir", type=Path, default=Path("signoff"))
-    parser.add_argument("--top-name", default="scm", help="scm, or scm_eco for the release 1.2 ECO")
+    parser.add_argument("--top-name", default="scm", help="name of the top's sign-off configuration")
     arguments = parser.parse_args()
     for argument in ("top", "partition"):
         path = getattr(arguments, argument)

@@ -3,17 +3,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 level=${1:-}
-if [ "$level" != scm ] && [ "$level" != scm_tx ] && [ "$level" != scm_eco ]; then
-  echo "usage: scripts/own_checks.sh scm|scm_tx|scm_eco"
+if [ "$level" != scm ] && [ "$level" != scm_tx ]; then
+  echo "usage: scripts/own_checks.sh scm|scm_tx"
   exit 2
-fi
-
-# The release 1.2 ECO is the top with the patch. Its placement is release 1.1's, so the placed
-# utilization is judged on release 1.1's stitched top.
-if [ "$level" = scm_eco ]; then
-  : "${TOP_DB:=build/scm_eco/final.odb}"
-  : "${TOP_SIGNOFF:=build/signoff/scm_eco}"
-  : "${TOP_PLACED_DB:=build/scm/5_scan.odb}"
 fi
 
 # INPUTS
@@ -124,7 +116,7 @@ if [ "$level" = scm_tx ]; then
 fi
 
 # TOP
-if [ "$level" = scm ] || [ "$level" = scm_eco ]; then
+if [ "$level" = scm ]; then
   if wanted clamps; then
     run clamps env CHECK_DB="$top_db" openroad -no_init -no_splash -threads 1 -exit scripts/check_clamps.tcl
     judge clamps check_clamps $?

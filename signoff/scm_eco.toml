@@ -1,232 +1,0 @@
-# The [frozen] table is generated from the final databases (scripts/eco_frozen.py). Its except
-# list names the cells that the ECO removes, resized cells that moved and the new clock sinks,
-# the only changes that the kept items count.
-include = ["signoff/scm_eco.limits.toml", "signoff/scm_eco.frozen.toml"]
-design = "build/eco/src/design.json"
-
-# The ECO's build folder; a trial build elsewhere is judged with -D eco_build=FOLDER.
-[vars]
-eco_build = "build/scm_eco"
-
-# The patched RTL's synthesis, which the ECO brings into release 1.1's routed top.
-[files]
-synth = "$eco_build/1_synth.v"
-odb = "$eco_build/final.odb"
-gds = "$eco_build/final.gds"
-
-[[mode]]
-name = "tx_on"
-sdc = ["constraints/scm_tx_on.sdc"]
-
-[[mode]]
-name = "tx_off"
-sdc = ["constraints/scm_tx_off.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scm_scan_shift.sdc"]
-
-# Feed points of the bumps (build/scm/bumps.csv, 40 um pitch, VDD_TX only over the partition),
-# three on each M9 strap under a pad, as flow/bumps.tcl writes them from the top's grid.
-[power]
-# Each SRAM gets 2.5 mW, the requirement's estimate, on top of the internal power that its typical
-# Liberty view states, so power and drop are judged above the requirement's condition.
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_256x32 = 2.5
-macro_mw.fakeram7_128x64 = 2.5
-sources.VDD = [
-  ["M9", 14.080, 85.200],
-  ["M9", 14.080, 90.000],
-  ["M9", 14.080, 94.800],
-  ["M9", 8.080, 85.200],
-  ["M9", 8.080, 90.000],
-  ["M9", 8.080, 94.800],
-  ["M9", 2.080, 85.200],
-  ["M9", 2.080, 90.000],
-  ["M9", 2.080, 94.800],
-  ["M9", 56.080, 125.200],
-  ["M9", 56.080, 130.000],
-  ["M9", 56.080, 134.800],
-  ["M9", 50.080, 125.200],
-  ["M9", 50.080, 130.000],
-  ["M9", 50.080, 134.800],
-  ["M9", 44.080, 125.200],
-  ["M9", 44.080, 130.000],
-  ["M9", 44.080, 134.800],
-  ["M9", 98.080, 85.200],
-  ["M9", 98.080, 90.000],
-  ["M9", 98.080, 94.800],
-  ["M9", 92.080, 85.200],
-  ["M9", 92.080, 90.000],
-  ["M9", 92.080, 94.800],
-  ["M9", 86.080, 85.200],
-  ["M9", 86.080, 90.000],
-  ["M9", 86.080, 94.800],
-  ["M9", 134.080, 45.200],
-  ["M9", 134.080, 50.000],
-  ["M9", 134.080, 54.800],
-  ["M9", 128.080, 45.200],
-  ["M9", 128.080, 50.000],
-  ["M9", 128.080, 54.800],
-  ["M9", 122.080, 45.200],
-  ["M9", 122.080, 50.000],
-  ["M9", 122.080, 54.800],
-]
-sources.VDD_TX = [
-  ["M9", 14.080, 5.200],
-  ["M9", 14.080, 10.000],
-  ["M9", 14.080, 14.800],
-  ["M9", 8.080, 5.200],
-  ["M9", 8.080, 10.000],
-  ["M9", 8.080, 14.800],
-  ["M9", 2.080, 5.200],
-  ["M9", 2.080, 10.000],
-  ["M9", 2.080, 14.800],
-  ["M9", 56.080, 45.200],
-  ["M9", 56.080, 50.000],
-  ["M9", 56.080, 54.800],
-  ["M9", 50.080, 45.200],
-  ["M9", 50.080, 50.000],
-  ["M9", 50.080, 54.800],
-  ["M9", 44.080, 45.200],
-  ["M9", 44.080, 50.000],
-  ["M9", 44.080, 54.800],
-  ["M9", 92.080, 5.200],
-  ["M9", 92.080, 10.000],
-  ["M9", 92.080, 14.800],
-  ["M9", 86.080, 5.200],
-  ["M9", 86.080, 10.000],
-  ["M9", 86.080, 14.800],
-]
-sources.VSS = [
-  ["M9", 5.080, 45.200],
-  ["M9", 5.080, 50.000],
-  ["M9", 5.080, 54.800],
-  ["M9", 11.080, 45.200],
-  ["M9", 11.080, 50.000],
-  ["M9", 11.080, 54.800],
-  ["M9", 17.080, 45.200],
-  ["M9", 17.080, 50.000],
-  ["M9", 17.080, 54.800],
-  ["M9", 17.080, 125.200],
-  ["M9", 17.080, 130.000],
-  ["M9", 17.080, 134.800],
-  ["M9", 11.080, 125.200],
-  ["M9", 11.080, 130.000],
-  ["M9", 11.080, 134.800],
-  ["M9", 5.080, 125.200],
-  ["M9", 5.080, 130.000],
-  ["M9", 5.080, 134.800],
-  ["M9", 41.080, 5.200],
-  ["M9", 41.080, 10.000],
-  ["M9", 41.080, 14.800],
-  ["M9", 47.080, 5.200],
-  ["M9", 47.080, 10.000],
-  ["M9", 47.080, 14.800],
-  ["M9", 53.080, 5.200],
-  ["M9", 53.080, 10.000],
-  ["M9", 53.080, 14.800],
-  ["M9", 53.080, 85.200],
-  ["M9", 53.080, 90.000],
-  ["M9", 53.080, 94.800],
-  ["M9", 47.080, 85.200],
-  ["M9", 47.080, 90.000],
-  ["M9", 47.080, 94.800],
-  ["M9", 41.080, 85.200],
-  ["M9", 41.080, 90.000],
-  ["M9", 41.080, 94.800],
-  ["M9", 83.080, 45.200],
-  ["M9", 83.080, 50.000],
-  ["M9", 83.080, 54.800],
-  ["M9", 89.080, 45.200],
-  ["M9", 89.080, 50.000],
-  ["M9", 89.080, 54.800],
-  ["M9", 95.080, 45.200],
-  ["M9", 95.080, 50.000],
-  ["M9", 95.080, 54.800],
-  ["M9", 95.080, 125.200],
-  ["M9", 95.080, 130.000],
-  ["M9", 95.080, 134.800],
-  ["M9", 89.080, 125.200],
-  ["M9", 89.080, 130.000],
-  ["M9", 89.080, 134.800],
-  ["M9", 83.080, 125.200],
-  ["M9", 83.080, 130.000],
-  ["M9", 83.080, 134.800],
-  ["M9", 137.080, 5.200],
-  ["M9", 137.080, 10.000],
-  ["M9", 137.080, 14.800],
-  ["M9", 131.080, 5.200],
-  ["M9", 131.080, 10.000],
-  ["M9", 131.080, 14.800],
-  ["M9", 125.080, 5.200],
-  ["M9", 125.080, 10.000],
-  ["M9", 125.080, 14.800],
-  ["M9", 137.080, 85.200],
-  ["M9", 137.080, 90.000],
-  ["M9", 137.080, 94.800],
-  ["M9", 131.080, 85.200],
-  ["M9", 131.080, 90.000],
-  ["M9", 131.080, 94.800],
-  ["M9", 125.080, 85.200],
-  ["M9", 125.080, 90.000],
-  ["M9", 125.080, 94.800],
-]
-
-# The ECO's own goals, from the plan's estimate ("Release 1.2 ECO") before the first ECO run:
-# at most twice the 152 cells that the cone comparison brings in, no cell moved but those that
-# the ECO resizes, and release 1.1's power goal.
-[[goal]]
-figure = "cells_added"
-max = 304
-
-# A moved cell that was not resized can hide behind resized cells that stayed in place, so the
-# [frozen] placement check, which fails on any start cell moved or removed beyond except, is the
-# guard; this goal records the figure.
-[[goal]]
-figure = "cells_moved_beyond_resized"
-value = "cells_moved - cells_resized"
-max = 0
-
-[[goal]]
-figure = "power_mw"
-max = 73.8
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.v"]
-
-[[macro]]
-name = "scm_tx"
-lef = "build/scm_tx/scm_tx.lef"
-gds = "build/scm_tx/final.gds"
-lib = { SS = "build/scm_tx/scm_tx_tx_on_SS.lib", TT = "build/scm_tx/scm_tx_tx_on_TT.lib", FF = "build/scm_tx/scm_tx_tx_on_FF.lib" }
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous reset inputs, each taken through a two-stage synchronizer in its own clock domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request_reg", "u_ring_bridge.acknowledge_reg"]
-reason = "request and acknowledge levels of the four-phase ring handshake, each taken through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.request_write*", "u_ring_node.request_address*", "u_ring_node.request_data*", "u_ring_bridge.acknowledge_done*", "u_ring_bridge.acknowledge_data*"]
-reason = "request fields and response held in registers for the whole handshake, taken only on the synchronized request edge or acknowledge level"
-
-[[inserted]]
-hold = { scan_enable = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "synthesis makes every flop a scan flop on scan_enable, and the chains from scan_in to scan_out are stitched after placement"

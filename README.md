@@ -7,13 +7,15 @@ convolution engine. The transmit side sits in its own switched supply, VDD_TX, a
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
 at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
 
-**Status: release 1.2 signed off (run E2, commit 652483c).** Release 1.2 adds the HELD_WORDS
-register at ring address 0x008, which counts the gain words that the bank arbiter held back,
-and reads revision 0x02 in ID (doc/interface.rst, "Held words"). It is made as an ECO on
-release 1.1's routed and repaired top (doc/plan.rst, "Release 1.2 ECO"). Release 1.1's RTL,
-constraints and stages are unchanged and still build its databases; make applies the patches in
-eco/ to a copy of the sources, synthesizes the copy, brings the changed cones into release
-1.1's routed top, and runs the existing repair rounds, fill and GDS in build/scm_eco.
+**Status: release 2.0 (the 1.2 GHz speed grade, 833 ps) in progress; release 1.2 signed off
+(run E2, commit 652483c).** Release 1.2 adds the HELD_WORDS register at ring address 0x008,
+which counts the gain words that the bank arbiter held back, and reads revision 0x02 in ID
+(doc/interface.rst, "Held words"). It was made as an ECO on release 1.1's routed top. Release
+2.0 folds release 1.2's patches into the base: rtl/ and model/ now hold release 1.2's patched
+sources, tb/scm_tb.sv is release 1.2's bench, and release 1.2's patches, its ECO stage
+(flow/function_eco.*) and its configuration scm_eco have left main. They are at commit 080e7bc,
+and a clone of 080e7bc without the locked limits beside it rebuilds release 1.2 exactly with
+`make signoff`, as run E2 did (runs/release12.rst).
 
 Run E2 (runs/release12.rst) is one `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone
 of 652483c with an empty build/: it rebuilt release 1.1's partition and top, ran the ECO and
