@@ -67,7 +67,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # first stage keeps its functional bound with no hold check, because the wire is the same.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 833
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 5000
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -75,7 +75,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # RING HANDSHAKE
 # The functional crossing stays in place during shift, since no chain crosses between the
 # clocks. It keeps its functional bound of one core period and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 941
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 941
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 833
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 833
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,5 +1,5 @@
 # CLOCKS
-set core_period 941
+set core_period 833
 set ring_period 5000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

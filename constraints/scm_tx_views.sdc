@@ -1,5 +1,5 @@
 # CLOCK
-set period 941
+set period 833
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

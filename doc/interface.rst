@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0625 GHz
+     - core clock, 1.2 GHz (1.0625 GHz up to release 1.2)
    * - rst_n
      - in
      - 1

@@ -377,7 +377,7 @@ Clocks
      - relation
    * - core
      - clk
-     - 941 ps
+     - 833 ps (1.2 GHz; 941 ps up to release 1.2)
      - drives the core and, through the transmit clock gate, scm_tx
    * - ring
      - ring_clk
@@ -489,7 +489,7 @@ levels meet near 260 to 280 ps, and the budget leaves about 40 ps for the routed
 budgets bound the mean, and every register lies within the skew budget around it.
 
 Sign-off holds the registers on port paths within the larger of 5% of the period and 30 ps of
-their clock's mean at every corner (47 ps for clk, 250 ps for ring_clk), and register clock
+their clock's mean at every corner (41.7 ps for clk at 833 ps, 250 ps for ring_clk), and register clock
 pins to 60 ps of slew at TT. The stage's own targets are 30 ps for port registers and 60 ps
 of slew at SS at every clock pin, which leaves margin for routing, and it fails on any clock
 network pin over the SDC's clock-path limit.
@@ -970,3 +970,134 @@ legalized into the nearest free sites with every existing cell locked. input_new
 therefore land beside u_gain_port in the gain zone, and the counter, its gate and the read mux
 beside u_regs in the lower right arm. The long word_held net is left to the repair rounds,
 since it has a whole cycle.
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 runs release 1.2's function at 1.2 GHz: clk at 833 ps in tx_on and tx_off at both
+levels, at SS 0.63 V 100 C with 5% OCV, 28 ps of setup and 8 ps of hold uncertainty, hold also
+at FF. The ring clock, scan shift, port budgets in ps, outline, layers, IR limits and every
+other target stay as in release 1.2. Both levels are built again from synthesis.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We timed release 1.2's routed top and partition (run E2) flat at 833 ps with the new SDCs, in
+sta sessions of scripts/flat_timing.tcl with ENDPOINTS_FILE set. scripts/path_classes.py sorts
+the violating endpoints into classes. No endpoint fails at FF, in scan_shift or on hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (tx_on, SS)
+     - endpoints
+     - worst slack
+     - worst path
+   * - MAC columns of both arrays
+     - 520
+     - -97.4 ps
+     - u_rx.u_array.left_element[0][23] to g_column[1].u_mac.byte_product[2][16]
+   * - hold and arbiter to SRAM ce, address and clock gate enables
+     - 82
+     - -76.8 ps
+     - u_packer.hold to clock_gate_copy_76/ENA
+   * - interpolators, accumulator rounding, registers and ports
+     - 58
+     - -81.0 ps
+     - u_tx/u_side.u_interpolator.product_real_low[7] to copy_wdata[47]
+   * - gain bank read through the bank mux
+     - 0 (none within 24 ps)
+     -
+     -
+   * - clamped nets through the neck
+     - 0
+     -
+     -
+   * - hold at FF
+     - 0
+     - +1.0 ps
+     - u_tx/u_side.u_interpolator.store_data_q[1] to u_root_store wd_in[1]
+
+tx_off has 411 violating endpoints, the same classes without the partition's. The port path
+coef_ready to the clock gates' enables has -28.3 ps and belongs to the hold class.
+
+The worst MAC path shows where the time goes. The operand register (SDFHx1) takes 89 ps from
+its clock pin, and its bit then fans out to eight Booth multipliers through a BUFx10, an INVx1
+(94 ps) and two more buffers, so the multiplier starts 317 ps after the launch edge. The
+multiplier and its final adder take 480 ps. The operand register's leaf is 60 ps later than the
+byte product's, and 19 ps of that comes back as reconvergence pessimism. Release 1.2 spent only
+84 endpoint repairs at 941 ps, and the placer's resizer had put most of synthesis' SLVT cells
+back to LVT, so 0.5% of the cells are SLVT.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lever
+     - expected gain
+   * - MAC columns
+     - SLVT on the critical cones by repair_timing's VT swap after the tree and after global
+       route; sizing of the operand fan-out (the INVx1 of 94 ps)
+     - 48 ps from SLVT alone (timer trial below), 30 to 40 ps from sizing the fan-out
+   * - MAC columns
+     - useful skew: the gates of the operand registers fed one H-tree level up, about 35 ps
+       earlier, as the SRAM gates are balanced; the operand registers' own inputs come from
+       SRAM read data with more than 60 ps to spare
+     - 30 ps on the worst receive paths, 0 where launch and capture share a branch
+   * - hold and arbiter
+     - SLVT and sizing on the hold net's tree; the gate copies' enables have the period less
+       the copy's lead of 40 to 60 ps
+     - the whole class in the timer trial
+   * - interpolators and rounding
+     - SLVT and sizing
+     - 57 ps in the trial, 15 endpoints left at -24 ps
+   * - any class left after two runs
+     - RTL retiming where the ports stay cycle for cycle, such as a copy of the left operand
+       register for each column, which halves its fan-out
+     - 60 to 90 ps on the operand fan-out, 64 flops more in each array
+
+The timer trial (scripts/slvt_trial.tcl) gave every LVT cell on the worst path to each violating
+endpoint its SLVT twin, 4,277 cells of 46,000, with parasitics as extracted. The worst slack
+went from -97.4 to -49.6 ps and 150 endpoints stayed, 135 of them in the MAC columns. SLVT is
+therefore half the answer, and the rest must come from sizing, the operand fan-out and skew.
+
+The flow already has the levers that need no new code. repair_timing's default sequence after
+the tree and after global route swaps Vt before it sizes, and the placement stage's repair
+sizes up. We run release 1.2's flow at 833 ps first and read where it stops, before any change
+to the flow or the RTL.
+
+Estimates
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - estimate at 833 ps
+     - target
+   * - cells over both levels
+     - 45,660
+     - 47,500 (repair and hold buffers)
+     - 64,000 (scm), 36,000 (scm_tx)
+   * - SLVT share
+     - 0.54%
+     - 10 to 15% (the trial's 4,277 cells and later repairs)
+     - 32%
+   * - utilization at placement
+     - 52.3%
+     - 53.6% (placement at 833 ps with release 1.2's flow)
+     - 54%
+   * - power at TT
+     - 61.3 mW
+     - 70 mW: 61.3 mW scaled by 1.2/1.0625, which scales the SRAMs' 2.5 mW to 2.83 mW, plus
+       0.1 mW of SLVT leakage (10 nW a cell at TT against 1 nW for LVT)
+     - 83.3 mW
+
+Utilization is the tightest target. The placer's timing-driven resizer adds 3.4% of cell area at
+833 ps against 0.8% at 941 ps. Turning its changes off kept the partition at 3,600 um2 instead
+of 3,763 um2, but the legalized wire length grew by 17%, so the resizer stays on and the placed
+figure is watched at every run.

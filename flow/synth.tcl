@@ -123,7 +123,7 @@ yosys opt_clean
 
 # LOGIC
 # ABC sees no wire, clock-to-output or setup time, so it aims at 80% of the period.
-set period 941
+set period 833
 set abc_target [expr {int($period * 0.8)}]
 set channel [open $build/abc.constr w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"

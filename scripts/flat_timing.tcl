@@ -373,6 +373,46 @@ foreach {check side} {setup max hold min} {
   }
 }
 close $report
+
+# VIOLATING ENDPOINTS
+# ENDPOINTS_FILE, if set, receives one line for every endpoint with negative slack, or with
+# less than ENDPOINTS_MARGIN ps: the check, slack, startpoint, endpoint and the clock arrival
+# at the launching and capturing register pins (- at a port), for the path class analysis of
+# scripts/path_classes.py.
+set endpoints_file [setting ENDPOINTS_FILE ""]
+set endpoints_margin [expr {[setting ENDPOINTS_MARGIN 0] * 1e-12}]
+if {$endpoints_file ne ""} {
+  set channel [open $endpoints_file.part w]
+  foreach {check side} {setup max hold min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
+                   -slack_max [setting ENDPOINTS_MARGIN 0]] {
+      if {[$end slack] >= $endpoints_margin} continue
+      set arrivals {}
+      foreach kind {startpoint endpoint_clock_pin} {
+        set pin [get_property $end $kind]
+        set clock [get_property $end [expr {$kind eq "startpoint" ? "startpoint_clock" : "endpoint_clock"}]]
+        set clock_pin ""
+        set cell {}
+        if {$pin ne "" && $clock ne "" && [sta::object_type $pin] eq "Pin"} {
+          set cell [get_cells -quiet -of_objects $pin]
+        }
+        if {$cell ne ""} {
+          foreach candidate [get_pins -of_objects $cell] {
+            if {[get_property $candidate is_register_clock]} {
+              set clock_pin $candidate
+            }
+          }
+        }
+        lappend arrivals [expr {$clock_pin eq "" ? "-" : [ps [pin_arrival $clock_pin [get_name $clock]]]}]
+      }
+      puts $channel [format "%s %s %s %s %s %s" $check [ps [$end slack]] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] {*}$arrivals]
+    }
+  }
+  close $channel
+  file rename -force $endpoints_file.part $endpoints_file
+}
+
 lassign [dict get $totals setup] setup_count setup
 lassign [dict get $totals hold] hold_count hold
 puts [format "SUMMARY %s %s setup %s ps violating %d hold %s ps violating %d" $mode $corner \

@@ -7,11 +7,12 @@ import tomllib
 from pathlib import Path
 
 # Static IR drop within 3% on VDD, VDD_TX and VSS at 1.25 times the sustained workload's power,
-# with each SRAM at 2.5 mW (Serandite-SCM requirements, Targets, Supply). The drops of the two
-# levels add, so the limit holds for their sum.
+# with each SRAM at 2.5 mW at 1.0625 GHz (Serandite-SCM requirements, Targets, Supply), which is
+# 2.83 mW at the 1.2 GHz of release 2.0. The drops of the two levels add, so the limit holds for
+# their sum.
 LIMIT_PCT = 3.0
 POWER_FACTOR = 1.25
-SRAM_MW = 2.5
+SRAM_MW = 2.83
 SRAM_PREFIX = "fakeram"
 
 # Supplies of the sum, and whether the partition's own drop is added to the top's.
@@ -58,7 +59,7 @@ def drop(report, net):
 
 # POWER CONDITION
 # signoff's ir check runs at the workload's power as its power check found it, and takes no
-# factor. power.macro_mw is added to each SRAM's own Liberty power, so every SRAM is at 2.5 mW
+# factor. power.macro_mw is added to each SRAM's own Liberty power, so every SRAM is at 2.83 mW
 # or more. Scaling every current by 1.25 therefore bounds the drop at the required condition
 # from above, since static drop is linear in each current and never falls when one rises.
 def condition(report, name, configuration):

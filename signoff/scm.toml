@@ -21,11 +21,12 @@ sdc = ["constraints/scm_scan_shift.sdc"]
 # Feed points of the bumps (build/scm/bumps.csv, 40 um pitch, VDD_TX only over the partition),
 # three on each M9 strap under a pad, as flow/bumps.tcl writes them from the top's grid.
 [power]
-# Each SRAM gets 2.5 mW, the requirement's estimate, on top of the internal power that its typical
-# Liberty view states, so power and drop are judged above the requirement's condition.
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_256x32 = 2.5
-macro_mw.fakeram7_128x64 = 2.5
+# Each SRAM gets 2.83 mW, the requirement's estimate of 2.5 mW scaled from 1.0625 to 1.2 GHz, on
+# top of the internal power that its typical Liberty view states, so power and drop are judged
+# above the requirement's condition.
+macro_mw.fakeram_256x64 = 2.83
+macro_mw.fakeram7_256x32 = 2.83
+macro_mw.fakeram7_128x64 = 2.83
 sources.VDD = [
   ["M9", 14.080, 85.200],
   ["M9", 14.080, 90.000],
@@ -165,10 +166,11 @@ sources.VSS = [
   ["M9", 125.080, 94.800],
 ]
 
-# Release 1.1 aims 15% below release 1.0's 86.8 mW at the sustained workload (run R1).
+# Release 1.1's goal of 73.8 mW at the sustained workload, 15% below release 1.0's 86.8 mW (run
+# R1), scaled from 1.0625 to 1.2 GHz.
 [[goal]]
 figure = "power_mw"
-max = 73.8
+max = 83.3
 
 [[macro]]
 name = "fakeram_256x64"

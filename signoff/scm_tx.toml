@@ -51,10 +51,11 @@ stage = "layout"
 reason = "synthesis makes every flop a scan flop on scan_enable, and the chains from scan_in to scan_out are stitched after placement"
 
 [power]
-# Each SRAM gets 2.5 mW, the requirement's estimate, on top of the internal power that its typical
-# Liberty view states, so power and drop are judged above the requirement's condition.
-macro_mw.fakeram7_256x32 = 2.5
-macro_mw.fakeram7_128x64 = 2.5
+# Each SRAM gets 2.83 mW, the requirement's estimate of 2.5 mW scaled from 1.0625 to 1.2 GHz, on
+# top of the internal power that its typical Liberty view states, so power and drop are judged
+# above the requirement's condition.
+macro_mw.fakeram7_256x32 = 2.83
+macro_mw.fakeram7_128x64 = 2.83
 
 [[allow]]
 what = "unread_input"
