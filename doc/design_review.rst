@@ -601,3 +601,169 @@ equal), the scan chains 3 to 7 of E1's final DEF against the order file, the 56 
 from every macro, multi-output cells and constants, and the stage's failure on a removed
 register, a changed output port and a new macro. Not checked: the placement, routing, repair
 and final stages themselves, and the contents of the patches.
+
+Release 2.0 review
+------------------
+
+We worked the plan's section "Release 2.0 speed grade" through release 1.2's routed design (run
+E2) timed flat at 833 ps, with the endpoint lists and path reports behind the section's tables,
+and through the first run of both levels at 833 ps, which had reached global route. In sta
+sessions of scripts/flat_timing.tcl on run E2 (tx_on, SS and FF) we read the paths into and out
+of the operand registers and their gates, the whole fan-out of u_packer.hold_reg, the H-tree nets
+that the skew lever would load and the FF hold paths, repeated the SLVT trial until no cell
+changed, and sized the worst path's fan-out. Figures are at SS unless FF is named. The slew of a
+gate moved onto an H-tree net and the area of the retiming lever are estimates from the kit's
+Liberty and LEF, not timed or placed.
+
+Power gave no finding. Release 1.2's 61.3 mW at TT (46.7 mW of it SRAMs, with their fixed
+charge) scales to 69.2 mW at 833 ps, since sign-off runs the workload at the new period, and
+5,798 SLVT cells add under 0.1 mW at TT (5 to 12 nW a cell against 0.5 to 1.2 nW for LVT).
+The operand registers' own inputs have at least 249 ps of setup at their D pins and 106.8 ps
+at their gates' enables, so moving their clock costs them no setup. We did not check tx_off,
+scan_shift or TT in our own sessions, the first run's routed or flat timing (not yet built),
+the skew lever with extracted parasitics, IR drop or any bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The section concludes from the SLVT trial that SLVT is half the answer. The trial swapped
+       the worst path of each endpoint once, so the next path to the same endpoint stayed LVT
+       (its -49.6 ps at byte_product[1][67] runs from right_element[0][34] through mostly LVT
+       cells).
+       Repeated until nothing changes (six rounds, five paths an endpoint), the swap closes flat
+       timing at +0.8 ps with 5,798 SLVT cells of 45,773 (12.7%). The first run at 833 ps closes
+       the top at +1.2 ps after global-route repair with 1,419 VT swaps and 284 upsizes. The
+       plan's sum for the worst path (48, 30 to 40 and 30 ps against 97.4 ps) counts the fan-out
+       twice. Its four cells were LVT and swapped in the trial, and INVx1 to INVx3 or INVx4
+       gains 17.8 to 19.1 ps alone and nothing once the fan-out is SLVT (the pair stays at
+       -70.3 ps through another branch).
+     - medium
+     - The levers are ordered by the runs: repair_timing's VT swap and sizing as they stand,
+       then S4. Skew and RTL changes are kept for endpoints that the routed flat check still
+       fails, each with a trial of its own. The trial repeats its swap until no cell changes,
+       and the plan quotes that result and the first run's figures.
+     - scripts/slvt_trial.tcl with the repeated swap; flat timing check (scripts/flat_timing.sh)
+       at 833 ps on the first routed run
+   * - S2
+     - Feeding the operand registers' gates one level up does not survive the tree stage. Its
+       balance step gives every last-level driver that is early against the mean
+       round(early / 25 ps) BUFx12 delay buffers, so a gate raised 35 ps gets one buffer back
+       (about 25 ps). Two of the 16 receive operand gates already sit behind such buffers
+       (clock_gate_copy_110 and clock_gate_copy_114). In the partition the left_element
+       registers are reached from its hold input (249.0 ps from u_packer.hold_reg), so they are
+       port registers there. They sit 1 to 4 ps ahead of the partition's registers and would
+       end 36 to 39 ps off, against 41.7 ps at sign-off and 30 ps in the stage. At FF, 101
+       endpoints whose worst hold path starts at an operand register have under 60 ps (worst
+       5.7 ps). The move is about 21 ps at FF, where arrivals are 0.62 of those at SS, and takes
+       51 of them below zero.
+     - medium
+     - The lever is dropped, since S1 closes without it. If a routed run calls for skew, the
+       raised gates are named in the balance step and left out of it, the partition's port
+       registers are not moved, and the hold buffers are counted.
+     - tree reports of both levels (delay buffers, port skew lines); sign-off clocks (port
+       skew) of scm_tx; flat timing check at FF
+   * - S3
+     - The section leaves the clock tree out, and the note in "Clock slew limit" quotes release
+       1.0. In run E2 the pins of clknet_4_7_0_clk sit at 33.9 ps, and the worst clock pin is
+       70.5 ps at u_tx/u_side.u_root_store.u_clock_gate.u_icg/GCLK. The first run at 833 ps has
+       12 clock pins over 60 ps after global route, the worst 82.8 ps at clkbuf_leaf_27_clk/A,
+       2.2 ps under the 85 ps limit. The skew lever would load such nets further. Six of the 16
+       receive operand gates would move onto clknet_4_2_0_clk (22.3 to 25.3 fF, 12 loads,
+       50.8 ps at its far pin), each adding 3.5 to 5.75 fF of clock pin and its wire, and a
+       BUFx12 alone gives 70.4 ps at 60 fF in the SS table.
+     - medium
+     - The section states the slew left after global route and how the tree stage keeps it,
+       for example by splitting the net ahead of clkbuf_leaf_27_clk. No lever adds loads to an
+       H-tree net. The note in "Clock slew limit" takes run E2's figures.
+     - flat timing check's clock pin slews at SS, TT and FF in make signoff; tree stage and
+       global route summaries (clock pins over 60 ps)
+   * - S4
+     - The section times only the flat design, while the partition's sign-off holds its hold
+       input to 40% of the period (333.2 ps after its mean, signoff/scm_tx.toml). The first run
+       ends the partition's global-route repair at -8.5 ps on
+       u_side.u_root_store.u_clock_gate.u_icg/ENA from hold, with every cell on the path already
+       SLVT, where repair_timing gives up. The balance step fed that gate two levels up,
+       its macro pin lands at 172.4 ps against a mean of 210.0 ps (aim 190 ps), and the gate's
+       clock pin sits at 114.2 ps against the reference register's 232.4 ps. In release 1.2 the
+       gate was one level up and 9.5 ps late. In flat timing of run E2 the same path has more
+       than 60 ps.
+     - high
+     - The partition's hold input gets its own budget from the flat figure in
+       signoff/scm_tx.toml, with a written reason, and flat timing holds the top's side to it.
+       The SRAM taps are brought within about 5 ps of their aim with a step finer than 25 ps. A
+       root store tap 10 ps later costs about 6 ps of the 17.0 ps of FF hold at its inputs.
+     - sign-off timing of scm_tx (gating check of the root store gate); gate lines of the
+       partition's tree report; flat timing check
+   * - S5
+     - The enable budget "the period less the copy's lead of 40 to 60 ps" does not match the
+       class. On u_packer.hold_reg to clock_gate_copy_76/ENA (-76.8 ps) the copy leads its
+       registers by 18.8 ps, and the failing copies lead theirs by 17 to 27 ps (the bank gates
+       by 50 ps). The time goes to the launch (hold_reg at 288.0 ps, 25.8 ps after the top's
+       mean, behind clkbuf_leaf_15 and clock_leaf_copy_6 in series), to 11 buffers and an AND2
+       (228 ps in four RVT BUFx16f from repair) and to 86.5 ps of ICGx8DC setup. hold_reg
+       reaches 516 gate enables, 88 SRAM pins and 167 D pins. 57 enables fail and 97 have under
+       40 ps.
+     - low
+     - The budget names the gate's setup and the launch. If a routed run still fails the
+       class, hold_reg is fed one level up (its D has 329.2 ps) and then duplicated by region,
+       kept apart in synthesis. The first run closes the top's class at global route.
+     - scripts/path_classes.py on the placed and routed databases (arbiter class); tree
+       reports
+   * - S6
+     - The retiming lever is open to any class, but hold cannot be moved. It is registered once
+       from count >= 2 and the sampled coef_ready, and the FIFO holds four words. One more
+       register stage lets a fifth word in, which the FIFO's assertion catches. A threshold of
+       one word keeps the FIFO safe but adds hold cycles, which changes coef_valid under
+       back-pressure and, since hold edges repeat reader steps, gain_ready and HELD_WORDS. A
+       copy of the left operand register for each column keeps the ports cycle for cycle, but
+       adds 64 flops to each array's chains.
+     - medium
+     - RTL changes are limited to register duplication with the same D and enable (hold_reg by
+       region, operand registers by column). Retiming hold or changing the FIFO threshold is
+       ruled out. The chain lengths in "Modes" follow any added flop.
+     - bench +test=backpressure and +test=conflicts with a cycle-by-cycle trace of coef_valid,
+       gain_ready and HELD_WORDS compared against release 1.2's RTL (new); make scan-sim
+   * - S7
+     - The 53.6% is now measured. The first run places 8,496 um2 at the top and 3,763 um2 in
+       the partition, 12,259 um2 of the L's 22,869 um2, which leaves 90 um2 under 54%. The
+       retiming lever alone takes about 52 um2 (128 SDFHx1 at 0.36 um2 and eight ICGx8DC
+       copies at 0.70 um2), 53.8% before its fan-out buffers, and each BUFx12 of the fan-out
+       split takes 0.23 um2. After global route the two levels hold 12,901 um2 (56.4%, against
+       55.1% final in release 1.2).
+     - medium
+     - The section gives each lever its placed area against the 90 um2 left. Repairs after the
+       tree are not part of the placed figure, so they come first. An RTL lever is taken only
+       with its placed area shown under 54%.
+     - own check utilization (scripts/check_floorplan.tcl on both 5_scan databases) in make
+       signoff; CI floorplan step
+   * - S8
+     - The +1.0 ps at the partition's root store input (store_data_q[1] to wd_in[1]) is
+       release 1.2's signed-off hold at FF, 4 ps under the 5 ps margin of hold repair, and 26
+       flat endpoints have under 5 ps at FF (432 under 8 ps). The levers move them. After the
+       repeated swap of S1, FF hold falls to -2.2 ps on 8 endpoints (scan inputs behind SLVT
+       flops, worst u_tx/u_side.u_interpolator.copy_wdata[12]_reg/SI) with 97 under 5 ps, and
+       the skew lever adds the 51 of S2.
+     - low
+     - The section says that every VT swap round is followed by hold repair, as the tree and
+       global route stages do, and gives the first run's hold buffers (370 and 692 at the
+       tree stage, 8 and 75 after global route, 1,145 of the 2,000 budget).
+     - flat timing check at FF; sign-off hold at FF of both levels; hold-buffer counts in
+       runs/README.rst
+   * - S9
+     - The worst path's account does not add up. The multiplier starts 317.1 ps after the
+       launch register's clock pin (283.2 ps), and the Booth cell and adder take 532.9 ps
+       (477.4 ps from the Booth cell's output), so 317 and 480 ps leave out 55.5 ps. The launch
+       clock pin is 50.6 ps after the capture's with the derates and 10.2 ps nominal, not
+       60 ps, and 19.0 ps comes back as reconvergence pessimism.
+     - low
+     - The section gives the path as 89.2 ps clock to output, 228.0 ps of fan-out and 532.9 ps
+       of multiplier and adder, 850.1 ps against the 752.6 ps that the period leaves after
+       uncertainty, setup and the net clock offset of 31.7 ps.
+     - reading

@@ -1,9 +1,7 @@
-# The SLVT lever of doc/plan.rst, "Release 2.0 speed grade", tried on a routed design in the timer.
-# The flat session of scripts/flat_timing.tcl is loaded and timed, then every LVT cell on the
-# worst path to each violating setup endpoint is given its SLVT twin with the same footprint,
-# and the endpoints are timed again. Parasitics stay as extracted, since the twins have the
-# same pins and area. TRIAL_FILE receives the endpoints after the swap in the format of
-# ENDPOINTS_FILE, and the log the number of cells swapped.
+# The SLVT lever of doc/plan.rst, "Release 2.0 speed grade", tried on a routed design in the
+# timer. LVT cells on violating paths get their SLVT twins, which have the same footprint and
+# pins, so the parasitics stay as extracted. TRIAL_FILE receives the endpoints within 60 ps
+# after the swap, in the format of ENDPOINTS_FILE.
 
 # SESSION
 # flat_timing.tcl ends its run with exit, which is caught here so that the session stays open.
@@ -19,25 +17,44 @@ rename exit {}
 rename flat_timing_exit exit
 
 # SWAP
+# Each round gives the LVT cells on the five worst paths to every violating endpoint their SLVT
+# twin, and the rounds go on until no cell changes, since a swap makes the next path to the same
+# endpoint the worst.
 set swapped 0
-set cells_on_paths 0
-set seen [dict create]
-foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0] {
-  if {[$end slack] >= 0} continue
-  foreach point [get_property $end points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq "" || [dict exists $seen [get_full_name $cell]]} continue
-    dict set seen [get_full_name $cell] 1
-    incr cells_on_paths
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
-    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-    if {$twin eq ""} continue
-    replace_cell $cell [lindex $twin 0]
-    incr swapped
+set rounds 0
+while {$rounds < 20} {
+  incr rounds
+  set round_swaps 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 5 -slack_max 0] {
+    if {[$end slack] >= 0} continue
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {$twin eq ""} continue
+      replace_cell $cell [lindex $twin 0]
+      incr round_swaps
+    }
+  }
+  incr swapped $round_swaps
+  puts "TRIAL round $rounds: $round_swaps cells swapped, worst setup [ps [sta::worst_slack_cmd max]] ps"
+  if {$round_swaps == 0} break
+}
+set slvt 0
+set cells 0
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {[string match *_ASAP7_75t_* $master] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
   }
 }
-puts "TRIAL $mode $corner: $cells_on_paths cells on violating paths, $swapped given their SLVT twin"
+puts [format "TRIAL %s %s: %d cells given their SLVT twin in %d rounds, SLVT %d of %d cells (%.1f%%)" \
+  $mode $corner $swapped $rounds $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # RESULT
 set channel [open $::env(TRIAL_FILE).part w]
