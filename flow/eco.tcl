@@ -54,11 +54,54 @@ proc worst {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
 
+# DATA NET FANOUT
+# Data nets are held to 32 loads by the placement stage's cuts. Timing repair can remove a buffer
+# below a cut and hang its loads on the cut net: in release 2.0 the top's tree stage removed
+# place6044 and left fanout_net_8 with 36 loads. The rule is that of the placement stage: a
+# signal net whose driver is no clock gate or tie cell and not behind scan_enable or scan_mode,
+# counting input pins other than SE and SI.
+set fanout_limit 32
+proc data_loads {net} {
+  if {[$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return {}
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match ICG* $master] || [string match TIE* $master]} {
+    return {}
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getName] in {scan_enable scan_mode}} {
+        return {}
+      }
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SE SI}} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc wide_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[llength [data_loads $net]] > $::fanout_limit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 proc violations {} {
   set found [dict create \
     setup [expr {[worst SS max] < 0}] \
     slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [llength [wide_nets]]]
   release_scan
   dict set found hold [expr {min([worst FF min], [worst SS min]) < 0}]
   read_sdc $::sdc_file
@@ -242,6 +285,67 @@ foreach net [$block getNets] {
 # stages. Small margins keep the patch small. The setup margin covers the reroute below, which
 # left one partition path 0.5 ps short with a margin of 2 ps.
 global_route -start_incremental
+
+# A net over the fanout limit keeps the loads nearest its driver, and the rest go behind one,
+# two or four BUFx12 cells at their middles, in groups of up to 32 by location. The new buffers get their
+# supplies and are then kept from removal, as the placement stage's are.
+set fanout_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set fanout_cells {}
+foreach net [wide_nets] {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set items {}
+  foreach iterm [data_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm [expr {round($x)}] [expr {round($y)}] \
+      [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set items [lsort -real -index 3 [lsort -index 4 $items]]
+  set groups 1
+  while {[llength $items] - ($fanout_limit - $groups) > $groups * $fanout_limit} {
+    set groups [expr {2 * $groups}]
+  }
+  set moved [lrange $items [expr {$fanout_limit - $groups}] end]
+  set parts [list $moved]
+  while {[llength $parts] < $groups} {
+    set split {}
+    foreach part $parts {
+      set half [expr {[llength $part] / 2}]
+      set sorted [lsort -integer -index 1 $part]
+      lappend split [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set parts $split
+  }
+  foreach part $parts {
+    set index 0
+    while {[$block findInst eco_fanout_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $fanout_master eco_fanout_buffer_$index]
+    set branch [odb::dbNet_create $block eco_fanout_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach item $part {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+    lappend fanout_cells $buffer
+  }
+  puts "eco: [$net getName] had [llength $items] loads, [llength $moved] moved behind [llength $parts] BUFx12"
+}
+if {[llength $fanout_cells]} {
+  global_connect
+  foreach buffer $fanout_cells {
+    $buffer setDoNotTouch 1
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin 5
 release_scan

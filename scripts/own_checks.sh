@@ -106,6 +106,14 @@ wanted() {
   return 1
 }
 
+# DATA NET FANOUT
+# Every data net of the level's final database within 32 loads (review R-2).
+if wanted fanout; then
+  fanout_db=$([ "$level" = scm_tx ] && echo "$partition_db" || echo "$top_db")
+  run fanout env CHECK_DB="$fanout_db" openroad -no_init -no_splash -threads 1 -exit scripts/check_fanout.tcl
+  judge fanout check_fanout $?
+fi
+
 # PARTITION
 if [ "$level" = scm_tx ]; then
   if wanted slvt; then

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Sorts violating endpoints into the path classes of doc/plan.rst, "Release 2.0 speed grade".
+"""Sorts timing endpoints into the path classes of doc/plan.rst, "Release 2.0 speed grade".
 
-Reads the endpoint files that scripts/flat_timing.tcl writes with ENDPOINTS_FILE (one line per
-endpoint with negative slack: check, slack in ps, startpoint, endpoint, clock arrival at the
-launching and the capturing register in ps or -), and prints for each file and class the count
-of endpoints, the worst slack, the worst path, and the mean launch and capture arrival of the
-class's register-to-register paths.
+Reads the endpoint files that scripts/flat_timing.tcl (ENDPOINTS_FILE) and
+scripts/stage_endpoints.tcl write, one line per endpoint under their margin: check, slack in
+ps, startpoint, endpoint, clock arrival at the launching and the capturing register in ps or -.
+Prints for each file and class the count of endpoints, the worst slack, the worst path, and the
+mean launch and capture arrival of the class's register-to-register paths.
 
 Every line must parse and every endpoint must fall into exactly one class; a line that does not,
 or a file that is missing, ends the run with exit status 1.
@@ -101,7 +101,7 @@ def main(paths):
             if launch != "-" and capture != "-":
                 entry["launch"].append(float(launch))
                 entry["capture"].append(float(capture))
-        print(f"{path.name}: {sum(entry['count'] for entry in table.values())} violating endpoints")
+        print(f"{path.name}: {sum(entry['count'] for entry in table.values())} endpoints")
         for name in [name for name, _, _ in CLASSES] + ["hold"]:
             if name not in table:
                 print(f"  {name:10s} 0")
