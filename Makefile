@@ -121,8 +121,21 @@ scan-scm: place-scm
 	$(call stage,scm,scan,cat flow/scan.tcl flow/platform.tcl constraints/scm_scan_shift.sdc build/scm/place.hash,$(SCAN_DB),$(OPENROAD) flow/scan.tcl)
 
 # The shift simulation of both stitched levels takes about three minutes, so CI leaves it out.
+# It runs on the stitched databases and then on both levels' final netlists.
 scan-sim: scan-scm_tx scan-scm
 	scripts/scan_sim.sh
+	$(MAKE) scan-sim-final
+
+FINAL_NETLIST_DROP := $(foreach flavor,R L SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor) TAPCELL_ASAP7_75t_$(flavor))
+
+.PHONY: scan-sim-final
+scan-sim-final: final-scm final-scm_tx
+	@mkdir -p build/scan/final
+	@for level in scm scm_tx; do \
+	  echo "read_db build/$$level/final.odb; write_verilog -remove_cells {$(FINAL_NETLIST_DROP)} build/scan/final/$$level.v" > build/scan/final/write_$$level.tcl; \
+	  openroad -no_init -exit build/scan/final/write_$$level.tcl > build/scan/final/write_$$level.log 2>&1 || exit 1; \
+	done
+	TOP_NETLIST=build/scan/final/scm.v PARTITION_NETLIST=build/scan/final/scm_tx.v SCAN_SIM_DIR=build/scan/final scripts/scan_sim.sh
 
 # BACK END
 # Clock tree, global and detailed route, the ECO on the routed database, then fill and GDS.
