@@ -2,21 +2,21 @@ name,figure,value
 scm,bench_columns,2
 scm,bench_tap_latency_cycles,530
 scm,bench_tap_period_cycles,256
-scm,cell_area_um2,4081.1
+scm,cell_area_um2,4265.51
 scm,core_area_um2,26507.1
 scm,die_area_um2,27225
 scm,excepted_endpoints,414
 scm,exceptions,22
-scm,hold_slack_ns,0.003443
-scm,max_delays_ns,5.941
-scm,period_ns,0.941
-scm,power_mw,61.2349
-scm,setup_slack_ns,0.009054
-scm,synth_cells,23699
+scm,hold_slack_ns,0.004311
+scm,max_delays_ns,5.833
+scm,period_ns,0.833
+scm,power_mw,70.1188
+scm,setup_slack_ns,0.001854
+scm,synth_cells,23723
 scm,tap_latency_over_two_periods,18
 scm,tap_period_times_columns,512
-scm,timed_endpoints,25768
-scm,wire_length_um,174283
+scm,timed_endpoints,25869
+scm,wire_length_um,166960
 scm_eco,bench_columns,2
 scm_eco,bench_tap_latency_cycles,530
 scm_eco,bench_tap_period_cycles,256
@@ -39,15 +39,15 @@ scm_eco,wire_length_um,176171
 scm_tx,bench_columns,2
 scm_tx,bench_tap_latency_cycles,530
 scm_tx,bench_tap_period_cycles,256
-scm_tx,cell_area_um2,2702.14
+scm_tx,cell_area_um2,2834.8
 scm_tx,core_area_um2,6169.5
 scm_tx,die_area_um2,6534
 scm_tx,excepted_endpoints,0
 scm_tx,exceptions,2
-scm_tx,hold_slack_ns,0.001001
-scm_tx,period_ns,0.941
-scm_tx,power_mw,16.6248
-scm_tx,setup_slack_ns,0.015863
+scm_tx,hold_slack_ns,0.003176
+scm_tx,period_ns,0.833
+scm_tx,power_mw,19.103
+scm_tx,setup_slack_ns,0.005825
 scm_tx,synth_cells,17841
-scm_tx,timed_endpoints,7382
-scm_tx,wire_length_um,86285.4
+scm_tx,timed_endpoints,7376
+scm_tx,wire_length_um,88855.1
