@@ -767,3 +767,21 @@ the skew lever with extracted parasitics, IR drop or any bench run.
        of multiplier and adder, 850.1 ps against the 752.6 ps that the period leaves after
        uncertainty, setup and the net clock offset of 31.7 ps.
      - reading
+
+Every finding is folded into doc/plan.rst, "Release 2.0 speed grade", and the first run at 833 ps
+answered the ones that depended on closure:
+
+- S1, S9: the plan quotes the repeated trial (+0.7 ps, 12.7% SLVT) and the corrected account of
+  the worst path. Release 1.2's flow closed both levels with Vt swap and sizing alone.
+- S2: the useful-skew lever is dropped and the tree is unchanged.
+- S3: the plan gives the first run's clock pins after global route. The final trees' worst
+  clock network pin is 70.6 ps at SS and 56.1 ps at TT (runs/release20.rst, "Clock trees").
+- S4: the routed partition met the root store's gate enable (worst setup +5.8 ps at its own
+  sign-off), so the hold input's budget stays at 40% of the period. The thin margin is listed
+  as open in the README.
+- S5, S6: the hold class's budget is restated, and RTL changes are limited to register copies.
+  No RTL changed, so the proposed cycle trace against release 1.2's RTL was not needed and was
+  not built.
+- S7: the placed figure of 53.6% is recorded at every run by the own check utilization.
+- S8: hold repair follows every repair round, and the hold-buffer counts are in
+  runs/release20.rst (1,183 over both levels against the budget of 2,000).

@@ -12,10 +12,10 @@ Views
 -----
 
 flow/handoff.tcl writes the top's abstract, netlists and Liberty from the top's final database
-and SPEF, which for release 1.2 are the ECO's (build/scm_eco/final.odb and final.spef;
-HANDOFF_TOP=build/scm gives release 1.1's). The Makefile copies the rest from the stages that
-made them. Release 1.2's scm.lef is identical to release 1.1's, since the ECO moves no pin
-and no obstruction.
+and SPEF (build/scm/final.odb and final.spef; HANDOFF_TOP names another build folder). The
+Makefile copies the rest from the stages that made them. Release 2.0's views are timed at
+833 ps. Release 1.2's came from its ECO's database, and its scm.lef was identical to release
+1.1's, since the ECO moved no pin and no obstruction.
 
 .. list-table::
    :header-rows: 1

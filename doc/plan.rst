@@ -1006,11 +1006,11 @@ the violating endpoints into classes. No endpoint fails at FF, in scan_shift or 
      - -81.0 ps
      - u_tx/u_side.u_interpolator.product_real_low[7] to copy_wdata[47]
    * - gain bank read through the bank mux
-     - 0 (none within 24 ps)
+     - 0 (none within 60 ps)
      -
      -
    * - clamped nets through the neck
-     - 0
+     - 0 (none within 60 ps)
      -
      -
    * - hold at FF
@@ -1021,53 +1021,80 @@ the violating endpoints into classes. No endpoint fails at FF, in scan_shift or 
 tx_off has 411 violating endpoints, the same classes without the partition's. The port path
 coef_ready to the clock gates' enables has -28.3 ps and belongs to the hold class.
 
-The worst MAC path shows where the time goes. The operand register (SDFHx1) takes 89 ps from
-its clock pin, and its bit then fans out to eight Booth multipliers through a BUFx10, an INVx1
-(94 ps) and two more buffers, so the multiplier starts 317 ps after the launch edge. The
-multiplier and its final adder take 480 ps. The operand register's leaf is 60 ps later than the
-byte product's, and 19 ps of that comes back as reconvergence pessimism. Release 1.2 spent only
-84 endpoint repairs at 941 ps, and the placer's resizer had put most of synthesis' SLVT cells
-back to LVT, so 0.5% of the cells are SLVT.
+The worst MAC path shows where the time goes. The operand register (SDFHx1) takes 89.2 ps from
+its clock pin to QN, and its bit then fans out to eight Booth multipliers through a BUFx10, an
+INVx1 and two more buffers (228.0 ps), and the Booth cells, the carry-save tree and the final
+adder take 532.9 ps. That is 850.1 ps against the 752.6 ps that the period leaves after the
+uncertainty, the setup time and the net clock offset. The launch clock pin is 50.6 ps after the
+capture's with the derates (10.2 ps nominal), and 19.0 ps of that comes back as reconvergence
+pessimism. Release 1.2 spent only 84 endpoint repairs at 941 ps, and the placer's resizer had
+put most of synthesis' SLVT cells back to LVT, so 0.5% of the cells are SLVT.
+
+In the hold class, u_packer.hold_reg reaches 516 gate enables, 88 SRAM pins and 167 D pins. On
+the worst path the gate copy leads its registers by 18.8 ps, hold_reg launches 25.8 ps after the
+top's mean, and the time goes to eleven buffers, an AND2 and 86.5 ps of ICGx8DC setup.
 
 Levers
 ~~~~~~
 
+The timer trial (scripts/slvt_trial.tcl) gives every LVT cell on the five worst paths to each
+violating endpoint its SLVT twin, in rounds until no cell changes, with the parasitics as
+extracted. On run E2 at 833 ps it takes 8 rounds and 5,583 cells and ends at +0.7 ps, with 12.7%
+of the cells SLVT. The first round alone ended at -49.6 ps, because a swap makes the next path
+to the same endpoint the worst. Vt swap by itself therefore closes every class in the timer,
+at under half the allowed share, and it costs no area.
+
+repair_timing's default sequence after the tree and after global route swaps Vt before it
+sizes, so release 1.2's flow already has this lever. We run it at 833 ps unchanged first, and
+take the other levers only for endpoints that the routed flat check still fails, each with a
+trial of its own.
+
 .. list-table::
    :header-rows: 1
 
-   * - class
-     - lever
-     - expected gain
-   * - MAC columns
-     - SLVT on the critical cones by repair_timing's VT swap after the tree and after global
-       route; sizing of the operand fan-out (the INVx1 of 94 ps)
-     - 48 ps from SLVT alone (timer trial below), 30 to 40 ps from sizing the fan-out
-   * - MAC columns
-     - useful skew: the gates of the operand registers fed one H-tree level up, about 35 ps
-       earlier, as the SRAM gates are balanced; the operand registers' own inputs come from
-       SRAM read data with more than 60 ps to spare
-     - 30 ps on the worst receive paths, 0 where launch and capture share a branch
-   * - hold and arbiter
-     - SLVT and sizing on the hold net's tree; the gate copies' enables have the period less
-       the copy's lead of 40 to 60 ps
-     - the whole class in the timer trial
-   * - interpolators and rounding
-     - SLVT and sizing
-     - 57 ps in the trial, 15 endpoints left at -24 ps
-   * - any class left after two runs
-     - RTL retiming where the ports stay cycle for cycle, such as a copy of the left operand
-       register for each column, which halves its fan-out
-     - 60 to 90 ps on the operand fan-out, 64 flops more in each array
+   * - lever
+     - class
+     - gain
+     - status
+   * - Vt swap by repair_timing after the tree and after global route
+     - every class
+     - 97.4 ps in the trial
+     - in the flow, taken
+   * - sizing the operand fan-out (the INVx1 to INVx3 or INVx4)
+     - MAC columns
+     - 17.8 to 19.1 ps with LVT, nothing once the fan-out is SLVT
+     - in the flow's repair
+   * - feeding the operand registers' gates one H-tree level up
+     - MAC columns
+     - about 35 ps, of which the balance step gives 25 ps back as a delay buffer
+     - dropped: in the partition the left operand registers are port registers and would
+       end 36 to 39 ps off the mean (41.7 ps allowed), and 51 FF hold endpoints go negative
+   * - hold_reg fed one level up (its D has 329.2 ps), then a copy for each region
+     - hold and arbiter
+     - up to 25.8 ps of launch
+     - kept for a routed run that fails the class
+   * - a copy of the left operand register for each column
+     - MAC columns
+     - halves the fan-out, 64 flops and about 52 um2 more in each array
+     - kept for a routed run that fails the class
 
-The timer trial (scripts/slvt_trial.tcl) gave every LVT cell on the worst path to each violating
-endpoint its SLVT twin, 4,277 cells of 46,000, with parasitics as extracted. The worst slack
-went from -97.4 to -49.6 ps and 150 endpoints stayed, 135 of them in the MAC columns. SLVT is
-therefore half the answer, and the rest must come from sizing, the operand fan-out and skew.
+RTL changes are limited to copies of a register with the same D and enable, which keep the
+ports cycle for cycle. hold cannot be retimed: one more register stage lets a fifth word into
+the four-word FIFO, and a threshold of one word adds hold cycles, which moves coef_valid,
+gain_ready and HELD_WORDS under back-pressure.
 
-The flow already has the levers that need no new code. repair_timing's default sequence after
-the tree and after global route swaps Vt before it sizes, and the placement stage's repair
-sizes up. We run release 1.2's flow at 833 ps first and read where it stops, before any change
-to the flow or the RTL.
+Every Vt swap round is followed by hold repair, as the tree and global route stages already
+do, because SLVT cells shorten the scan paths into SI. In the trial, FF hold fell to -2.2 ps on
+8 scan inputs behind swapped flops.
+
+The clock tree is not changed. Its worst pin at SS stays under the 85 ps limit only with margin
+for routing: in the first run, 12 pins read over 60 ps after global route (82.8 ps at
+clkbuf_leaf_27_clk/A), and no lever may add loads to an H-tree net.
+
+The partition holds its hold input to 40% of the period (333.2 ps after the mean), and the root
+store's gate enable from it was -8.5 ps after global route in the first run, with every cell on
+it SLVT. The same path has more than 60 ps in flat timing. The routed partition met it (below);
+if it fails again, the input gets its own budget from the flat figure, with a written reason.
 
 Estimates
 ~~~~~~~~~
@@ -1085,19 +1112,65 @@ Estimates
      - 64,000 (scm), 36,000 (scm_tx)
    * - SLVT share
      - 0.54%
-     - 10 to 15% (the trial's 4,277 cells and later repairs)
+     - 5 to 13% (the trial's 12.7% bounds it)
      - 32%
    * - utilization at placement
      - 52.3%
-     - 53.6% (placement at 833 ps with release 1.2's flow)
+     - 53.6% (placed with release 1.2's flow at 833 ps), 90 um2 under the limit
      - 54%
    * - power at TT
      - 61.3 mW
-     - 70 mW: 61.3 mW scaled by 1.2/1.0625, which scales the SRAMs' 2.5 mW to 2.83 mW, plus
-       0.1 mW of SLVT leakage (10 nW a cell at TT against 1 nW for LVT)
+     - 69.2 mW: 61.3 mW scaled by 1.2/1.0625, which scales the SRAMs' 2.5 mW to 2.83 mW, plus
+       under 0.1 mW of SLVT leakage (5 to 12 nW a cell at TT against 0.5 to 1.2 nW for LVT)
      - 83.3 mW
 
 Utilization is the tightest target. The placer's timing-driven resizer adds 3.4% of cell area at
 833 ps against 0.8% at 941 ps. Turning its changes off kept the partition at 3,600 um2 instead
-of 3,763 um2, but the legalized wire length grew by 17%, so the resizer stays on and the placed
-figure is watched at every run.
+of 3,763 um2, but the legalized wire length grew by 17%, so the resizer stays on. Repairs after
+the tree are not part of the placed figure, and an RTL lever is taken only with its placed area
+shown under 54%.
+
+Result
+~~~~~~
+
+Release 1.2's flow closed both levels at 833 ps in its first run, with no change to the flow,
+the tree or the RTL, so no lever beyond Vt swap and sizing was taken. The table gives setup at
+SS in tx_on at each stage, from the stage summaries (the clock ideal before the tree). The
+stage's own repair comes after the first figure of each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - scm_tx
+     - scm
+   * - placement
+     - -2.8 ps, 3,763 um2
+     - -2.7 ps, 15,030 um2 (53.6% of the L with the partition)
+   * - scan stitching
+     - -34.5 ps (43 MAC endpoints)
+     - -120.3 ps (82 MAC endpoints)
+   * - clock tree, before and after repair
+     - -88.5, then -1.7 ps (231 Vt swaps, 47 upsizes), -7.4 ps after hold repair
+     - -141.3, then +5.0 ps, +4.4 ps after hold repair
+   * - global route, before and after repair
+     - -81.5, then -8.5 ps (the root store's gate enable from hold)
+     - -30.9, then +1.2 ps
+   * - detailed route
+     - +5.8 ps, hold +3.2 ps at FF, no ECO needed
+     - +11.2 ps, hold -0.9 ps at FF on one endpoint
+   * - ECO round 1
+     -
+     - +9.4 ps, hold +4.1 ps at FF; +1.9 ps and +4.3 ps with the fanout cut below (run C2)
+
+Scan stitching costs the operand registers most. Each SDFHx1's QN gets the next flop's SI and
+its wire, and on the top's worst path that load took the QN to 284 ps of slew before the tree
+stage's repair mended it. The tree stage's repair and the router then give back more than the
+placed estimates lose, as in release 1.2.
+
+The tree stage's repair also removed place6044, a buffer below the placement stage's
+fanout_buffer_8, and hung its 19 loads on fanout_net_8, which then drove 36 loads through the
+rest of the flow. Sign-off does not count loads, so the own check fanout now reads every data
+net of both final databases, and the ECO stage treats a data net over 32 loads as a violation:
+it keeps the 32 minus n loads nearest the driver and moves the rest behind n BUFx12 cells (n is
+1, 2 or 4), kept from removal, before its repair round.

@@ -325,6 +325,49 @@ the partition rectangle or over the L.
      - 0
      - 0 beyond stock
      - as E1, final DEFs equal to E1's
+   * - A0
+     - 35808ba (release 1.2's RTL folded in)
+     - scm_tx
+     - routed at 833 ps with release 1.2's flow (files of 1a44bac), signoff run: every check
+       passed but record (figures of release 1.2)
+     - +5.8
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 2,835 um2 final; placed 3,763 um2
+   * - A0
+     - 35808ba
+     - scm
+     - routed and one ECO round at 833 ps; signoff run: every check passed but levels and
+       record; own checks passed, but the later fanout check finds fanout_net_8 with 36 loads
+     - +9.4
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.6% placed, 56.4% final
+   * - C2
+     - 35808ba
+     - scm_tx
+     - release 2.0 (5c80ee5): one make signoff from an empty build/ in a fresh clone, then
+       signoff run with --release (see release20.rst)
+     - +5.8
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 2,835 um2 final; placed 3,763 um2
+   * - C2
+     - 35808ba
+     - scm
+     - as above
+     - +1.9
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.6% placed, 56.4% final
 
 Clock trees, from scripts/tree_report.sh on the routed databases (mean and spread of all
 registers of the clock, at SS) and the hold buffers of each level:
@@ -380,6 +423,18 @@ registers of the clock, at SS) and the hold buffers of each level:
      - 46.8 ps / 33.4 ps
      - 857
      - SRAM gates as taps, 83 delay buffers; ring_clk 126 ps, 22.9 ps
+   * - C2
+     - scm_tx
+     - 192 ps
+     - 24.9 ps / 13.8 ps
+     - 378
+     - at 833 ps
+   * - C2
+     - scm
+     - 261 ps
+     - 42.6 ps / 30.6 ps
+     - 805
+     - at 833 ps, 105 delay buffers; ring_clk 126 ps, 23.5 ps
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
@@ -388,9 +443,12 @@ same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing scr
 figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
 function.rst (bench, coverage and mutants), fullpass-scm_tx.rst (F1 to F5), fullpass-scm.rst
-(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0, E1 and E2, the release 1.2 ECO), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
+(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0, E1 and E2, the release 1.2 ECO), release20.rst (A0 and C2, the 1.2 GHz speed grade), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
 at 72f9296 and F4 the run that wrote runs/signoff.csv.
 
 Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4, scm_tx_final.png
 the routed partition of R2, scm_final.png the routed top of R2, and scm_eco.png the top of
 E1 with the ECO's cells marked (E2's final top has the same cells in the same places).
+scm_r20_place.png and scm_r20_final.png are the placed and routed top of C2, and
+scm_tx_r20_final.png its routed partition. A0 ran in the working build folder from the
+uncommitted files that became 1a44bac, with the flow of release 1.2 unchanged.

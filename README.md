@@ -5,99 +5,81 @@ taps of an emulated 8x8 MIMO link it forms the channel matrix H = R G T from the
 generator's gains G and interpolated transmit and receive roots T and R, and streams H to the
 convolution engine. The transmit side sits in its own switched supply, VDD_TX, and a bypass
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
-at 1.0625 GHz as two levels: the partition scm_tx and the top scm on an L-shaped outline.
+at 1.2 GHz (833 ps, release 2.0) as two levels: the partition scm_tx and the top scm on an
+L-shaped outline. Releases 1.0 to 1.2 ran at 1.0625 GHz (941 ps).
 
-**Status: release 2.0 (the 1.2 GHz speed grade, 833 ps) in progress; release 1.2 signed off
-(run E2, commit 652483c).** Release 1.2 adds the HELD_WORDS register at ring address 0x008,
-which counts the gain words that the bank arbiter held back, and reads revision 0x02 in ID
-(doc/interface.rst, "Held words"). It was made as an ECO on release 1.1's routed top. Release
-2.0 folds release 1.2's patches into the base: rtl/ and model/ now hold release 1.2's patched
-sources, tb/scm_tb.sv is release 1.2's bench, and release 1.2's patches, its ECO stage
-(flow/function_eco.*) and its configuration scm_eco have left main. They are at commit 080e7bc,
-and a clone of 080e7bc without the locked limits beside it rebuilds release 1.2 exactly with
-`make signoff`, as run E2 did (runs/release12.rst).
+**Status: release 2.0 signed off (run C2, commit 5c80ee5).** Release 2.0 is the 1.2 GHz speed
+grade of release 1.2's function: clk at 833 ps in tx_on and tx_off at both levels, at SS with
+5% OCV, 28 ps of setup and 8 ps of hold uncertainty, hold also at FF, with every other target of
+release 1.2 kept. Release 1.2's patches are folded into rtl/ and model/, and both levels are
+built again from synthesis. Run C2 (runs/release20.rst) is one `make -j2 signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 5c80ee5 with an empty build/ and the locked limits
+beside it. It gave SIGNOFF PASS at scm_tx and scm with every own check, and renewed
+runs/signoff.csv (record commit ce10260). `signoff run --release` then passed at both
+levels on C2's build.
 
-Run E2 (runs/release12.rst) is one `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of 652483c with an empty build/: it rebuilt release 1.1's partition and top, ran the ECO and
-gave SIGNOFF PASS with every own check at scm_tx, scm and scm_eco (the ECO's own
-configuration), and left runs/signoff.csv unchanged, so the record commit is ce0f18a. `signoff
-run --release` then passed at all three configurations on E2's build at 652483c (28, 30 and 31
-checks), and so did `make scan-sim`, `make xprop-eco` and `make handoff-check`. E2's figures
-equal those of the earlier build E1, which had made the ECO on release 1.1's databases copied
-from run R2, and its final DEFs equal E1's byte for byte.
+Release 1.2 (the HELD_WORDS register at ring address 0x008 and revision 0x02 in ID, made as an
+ECO on release 1.1's routed top) is signed off by run E2 at commit 652483c (runs/release12.rst).
+Its patches, its ECO stage (flow/function_eco.*) and its configuration scm_eco are at commit
+080e7bc, where a clone without the locked limits beside it rebuilds release 1.2 exactly with
+`make signoff`, as run E2 did. Release 1.1 (run R2, commit 0f61af3) and release 1.0 (run R1,
+commit 22c8893) rebuild from their own commits (runs/release11.rst, runs/release.rst).
 
-Release 1.1 (commit 0f61af3, run R2) stays signed off as before: one `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone from an empty build/ gave SIGNOFF PASS at scm_tx and
-scm with every own check, and `signoff run --release` passes at both levels.
+![routed top, release 2.0](runs/scm_r20_final.png)
 
-![routed top, release 1.1](runs/scm_final.png)
-
-The routed top (R2): the transmit partition scm_tx at the bottom left, the four gain banks
+The routed top (C2): the transmit partition scm_tx at the bottom left, the four gain banks
 above it, the receive root store, working copies and corner-turn buffer around the inner
 corner, and the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) |
-|---|---|---|---|---|
-| core clock | 941 ps (1.0625 GHz), 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) |
-| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) |
-| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW |
-| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers |
-| clock skew at port registers | 47 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps |
-| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps |
-| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs |
-| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top |
-| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 |
-| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 |
-| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% |
-| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final |
-| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same |
-| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) |
-| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts |
-| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs |
-| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps |
-| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) |
+| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) | release 2.0 (C2, 5c80ee5) |
+|---|---|---|---|---|---|
+| core clock | 833 ps (1.2 GHz) from release 2.0, 941 ps (1.0625 GHz) before; 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) | +5.8 ps at SS (scm_tx), +1.9 ps (scm), at 833 ps |
+| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) | +3.2 ps (scm_tx), +4.3 ps (scm) |
+| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1), 83.3 mW at 1.2 GHz (release 2.0) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW | scm 70.1 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW |
+| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers | top 261 ps, 42.6 ps; partition 192 ps, 24.9 ps; 1,183 hold buffers |
+| clock skew at port registers | 5% of the period or 30 ps: 47 ps, 41.7 ps at 833 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps | scm_tx 11.8 ps; scm 20.4 ps (limit 41.7 ps) |
+| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps | scm_tx 19.6 ps; scm 21.2 ps |
+| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs; 56.3 ps at TT |
+| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top | no data net over 32 loads at either level (own check fanout) |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 | 512 |
+| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 | 18 |
+| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% | 4.77% over both levels (scm 5.02%, scm_tx 4.44%) |
+| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final | 53.6% placed, 56.4% final |
+| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same | the same |
+| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% | scm_tx 0.265%; scm 1.02%; added 1.29% |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts |
+| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs |
+| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps | worst setup +1.9 ps, hold +2.0 ps |
+| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C2, one make signoff from an empty build/) |
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is a functional ECO on release 1.1's routed top (doc/plan.rst, "Release 1.2 ECO";
-run record runs/release12.rst; layout runs/scm_eco.png with the ECO's cells marked):
+Release 2.0 is release 1.2's function at 1.2 GHz (doc/plan.rst, "Release 2.0 speed grade"; run
+record runs/release20.rst; worst paths before and after in runs/release20_paths.txt):
 
-- HELD_WORDS at 0x008 counts every gain word that the arbiter did not write at the earliest
-  edge the port allows, saturates at 0xFFFF and is cleared by a write; ID[7:0] reads 0x02. The
-  gain rules are now stated in reader steps, so that hold cycles are covered (review E1).
-- eco/ holds the RTL, model and testbench patches and the list of registers that the patch is
-  expected to change. scripts/eco_sources.sh applies them to a copy under build/eco/src; a
-  patch that no longer applies exactly stops the build.
-- synth-scm_eco synthesizes the copy with flow/synth.tcl. flow/function_eco.tcl and
-  flow/function_eco.py then compare the patched synthesis with release 1.1's routed top on random register states, match
-  registers by function (98 of them have other names after resynthesis), prove with z3 every
-  register input taken as unchanged (4,540) and every existing net reused in the patch (25),
-  copy the changed cones in, remove the gates that nothing reads any more, clock the new flops
-  from ungated leaves, splice them into chains 3 to 6, legalize them with every old cell
-  locked and route the touched nets. flow/eco.tcl and flow/final.tcl then run unchanged in
-  build/scm_eco.
-- signoff/scm_eco.toml judges the ECO with the top's limits (signoff/scm_eco.limits.toml), the
-  patched synthesis for equivalence, a [frozen] table against release 1.1's final top
-  (generated by scripts/eco_frozen.py) and its own goals.
+- rtl/ and model/ hold release 1.2's patched sources, and tb/scm_tb.sv is release 1.2's bench.
+  No RTL changed for the speed grade.
+- The SDCs time clk at 833 ps in tx_on and tx_off at both levels. The top's port budgets stay at
+  their values in ps, and the partition's at 40% and 20% of the period. Sign-off charges each
+  SRAM 2.83 mW, and the power goal is 83.3 mW.
+- Timed flat at 833 ps, release 1.2 had 660 violating endpoints, the worst -97.4 ps in the
+  receive array's MAC columns. A timer trial gave the LVT cells on the violating paths their
+  SLVT twins and closed every class at +0.7 ps with 12.7% SLVT, so the plan took Vt swap first.
+  Release 1.2's flow, whose repair swaps Vt before it sizes, then closed both levels in its
+  first run, with no change to the clock tree or the RTL.
+- The tree stage's repair had removed a buffer below one of the placement stage's fanout cuts
+  and left fanout_net_8 with 36 loads. The ECO stage (flow/eco.tcl) now cuts any data net over
+  32 loads, and the own check fanout reads every data net of both final databases.
 
-| ECO figure (E2, equal to E1) | value | goal |
-|---|---|---|
-| registers with a new next state | response_data[15:0], response_done, error[3] | the list in eco/changes.txt |
-| registers and gates added | input_new, word_held, held_count[15:0], one ICGx8DC | the same list |
-| cells added | 169 (149 by the patch, 20 by the repair round) | at most 304, twice the 152 estimated |
-| cells removed, resized, moved | 56, 2, 0 | no cell moved but those resized |
-| nets rerouted | 271 by the patch; the repair round routed the whole design again on its guides, and 11,579 nets differ from release 1.1 | no goal |
-| setup / hold at the ECO stage | +3.6 / -10.2 ps after the patch, +10.6 / +4.9 ps after one repair round | met |
-| scan chains 3 to 6 | 852, 852, 851, 851 flops | within one flop of each other |
-| equivalence with the patched synthesis, RTL comparison | pass (signoff equiv and rtl) | pass |
-
-Release 1.1 stays buildable two ways: `make final-scm signoff-scm_tx signoff-scm` at any later
-commit rebuilds release 1.1's databases unchanged, since its stages and inputs are untouched,
-and a clone at 0f61af3 with an empty build/ rebuilds release 1.1 exactly as released, with
-`make signoff SIGNOFF_FLAGS=--release` (runs/release11.rst).
+| path class (tx_on, SS) | release 1.2 at 833 ps, flat | release 2.0, top placed | release 2.0, top routed before the ECO |
+|---|---|---|---|
+| MAC columns | 520 violating, -97.4 ps | -2.7 ps | +11.2 ps |
+| hold to the SRAM ce and the gate enables | 82 violating, -76.8 ps | over +30 ps | over +30 ps |
+| interpolators, rounding, registers, ports | 58 violating, -81.0 ps | +6.9 ps | +19.7 ps |
+| gain bank read, neck | none | none | none |
 
 ## Release 1.1
 
@@ -120,15 +102,16 @@ Changes since release 1.0:
 
 Release 1.0 stays buildable from its commit: in a clone at 22c8893 with an empty build/,
 `make signoff SIGNOFF_FLAGS=--release` rebuilds both levels and compares them with that
-commit's runs/signoff.csv (runs/release.rst).
+commit's runs/signoff.csv (runs/release.rst). Release 1.1 does the same at 0f61af3
+(runs/release11.rst).
 
 ## Hand-off views
 
 `make handoff` gathers the views in build/handoff with a manifest of checksums, and `make
 handoff-check` reads them back and compares the top's Liberty views with the routed database
-(doc/handoff.rst). The views come from the ECO's database (release 1.2); `HANDOFF_TOP=build/scm`
-gives release 1.1's. Release 1.2's check results are in runs/release12.rst (E2) and release
-1.1's manifest and results in runs/release11.rst.
+(doc/handoff.rst). The views are release 2.0's, timed at 833 ps, and the check's results are in
+runs/release20.rst. Release 1.2's and release 1.1's are in runs/release12.rst and
+runs/release11.rst.
 
 | view | files |
 |---|---|
@@ -141,49 +124,52 @@ gives release 1.1's. Release 1.2's check results are in runs/release12.rst (E2) 
 
 ## Open
 
+- Utilization at placement is 53.6% of the L against the limit of 54%, 90 um2 of cell area to
+  spare. The placer's timing-driven resizer adds 3.4% of cell area at 833 ps, and any RTL
+  change that adds cells must show its placed figure first (doc/plan.rst, "Estimates").
+- Scan stitching hangs the next flop's SI and its wire on every operand register's QN, which
+  took the top's worst placed path from -2.7 to -120.3 ps (284 ps of slew on one QN) until the
+  tree stage's repair mended it. The stitch order does not look at timing.
+- The top's worst setup path (+1.9 ps in flat timing) runs from a receive operand register
+  through fanout_buffer_8 and the ECO's new eco_fanout_buffer_0 (65 ps) into a Booth multiplier
+  whose carry-save tree is mostly LVT. Without the fanout cut the top had +9.4 ps (run A0).
+  The operand registers still launch about 35 ps after their capture registers at SS, and the
+  useful-skew lever was dropped (review S2), so this is the margin left for a faster grade.
+- The partition's hold input reaches the root store's gate enable with -8.5 ps after global
+  route; the routed partition met it (worst +5.8 ps), and flat timing gives the same path more
+  than 60 ps (review S4). The budget of 40% of the period stays as it was.
+- Hold margins are small: +3.2 ps at FF inside the partition, and +1.9 ps in flat timing at the
+  ring_in_valid port in scan_shift at FF. Both meet the bar, and hold repair works to 5 ps.
+- The ECO stage's first round routes the whole design again on its guides (29,475 nets at the
+  top in release 2.0), as every first round of flow/eco.tcl does.
 - Four wrong designs pass the release 1.2 bench (runs/function.rst, "Release 1.2 bench"): a
   count one edge late or a clear that drops its own edge's count look, at the ports, like a
   ring access one edge away, which the interface allows; and at COLUMNS = 2 every hold edge
   repeats an odd step, so the hold clauses of the bank and window rules cannot be told apart.
-- The bench found that the interface note did not say whether the gain port takes a word at
-  the edge at which the synchronized core reset takes hold. The RTL takes it and loses it, the
-  bench treats it as lost, and the note now says so ("Resets"). The release 1.1 RTL is frozen,
-  so the behaviour stays.
-- The new counter's gate hangs on an existing leaf, which makes held_count the top's latest
-  clk sink (297 ps at SS in tx_off, 6.5 ps after release 1.1's) and the skew 51.8 ps (46.8 ps).
-- The ECO's first repair round routes the whole design again on its guides, as every first
-  round of flow/eco.tcl does, so 11,579 nets differ from release 1.1's although the patch
-  itself touched 271.
-
+- The interface note now says that the gain port takes and loses a word at the edge at which
+  the synchronized core reset takes hold ("Resets"); the bench treats it as lost, and the RTL
+  keeps that behaviour.
 - The SRAM views are typical only, so paths through the memories, power and IR drop are
   estimates (doc/integration.rst, "Estimates"). The power goal is met on that estimate.
-- One H-tree net (clknet_4_7_0_clk) sets its leaf inputs' slew by its wire, 70.5 ps at SS and
-  66.6 ps at TT. It meets the 85 ps limit, but not 60 ps at TT; these are not register clock
-  pins, which sign-off holds to 60 ps at TT (22.1 ps).
-- The receive array's worst setup path (+9.1 ps) launches late and is captured early by the
-  tree, about 60 ps apart at SS with the derate (runs/release11.rst, "Worst paths").
-- The top's clock tree has 83 delay buffers against 38 in release 1.0, since the SRAM gates
-  are fed higher up the tree; they cost about 0.3 mW.
-- The partition's hold slack is +1.0 ps at FF, against +4.0 ps in release 1.0.
+- The worst clock network pin is 70.6 ps at SS (the corner-turn SRAM's gate output) and 56.1 ps
+  at TT, so every clock network pin now meets 60 ps at TT. Release 1.2's H-tree net
+  clknet_4_7_0_clk (70.5 ps at SS) was rebuilt with the tree and cost no slack at 833 ps.
+- The top's clock tree has 105 delay buffers (83 in release 1.2), since the SRAM gates are fed
+  higher up the tree.
 - Review finding P1: the tree stage reports the SRAM gates' enable slack but does not fail on
   it; sign-off judges it.
-- In scan_shift the flat run's port reference comes from 106 registers, because an OpenSTA
-  session with scan_enable held passes no clock through the gates (review finding C10).
-- Mutant survivors: at the top 21, 22, 25, 92, 94, 96, 97, 102 and 111, and at the partition
-  7, 23 and 106, each with its reason in runs/function.rst. The partition's 23 is new with the
-  SRAM clock gates: a gated macro keeps its read data through a hold cycle, so the hold
-  cycle's repeated read is redundant and no test at the ports can see its loss. The
-  partition's 24 is caught by the partition bench, which counts in ordinary runs but not at a
-  release.
+- Mutant survivors: at the top 21, 22, 25, 92, 95, 97, 98 and 103, the same draw and survivors
+  as release 1.2's (runs/function.rst, "Release 1.2 bench"), and at the partition 7, 23 and 106,
+  each with its reason in runs/function.rst. The partition's 24 is caught by the partition
+  bench, which counts in ordinary runs but not at a release.
 - The bench checks at COLUMNS = 2 only.
-- Release 1.1's top views give the clk pin's max_clock_tree_path below its minimum at SS and
-  TT in tx_on and scan_shift (95 against 230 ps at SS), because write_timing_model writes only
-  the partition pin's arrival for the partition's registers. Release 1.2's views write both
-  groups from the database, and handoff-check now fails on such a view (16 findings on
-  release 1.1's views); release 1.1's own views were not rewritten.
-- Review findings C10 (the scan_shift reference above) and C12 (the clock pin's budget covers
-  its present place on the bottom edge, not its whole allowed range) stay open; release 1.1
-  did not touch them (doc/design_review.rst).
+- Release 1.1's top views give the clk pin's max_clock_tree_path below its minimum, and its own
+  views were not rewritten; handoff-check fails on such a view, and release 1.2's and 2.0's
+  views write both register groups from the database.
+- Review findings C10 (in scan_shift the flat run's port reference comes from 106 registers,
+  because an OpenSTA session with scan_enable held passes no clock through the gates) and C12
+  (the clock pin's budget covers its present place on the bottom edge, not its whole allowed
+  range) stay open. Release 2.0 did not touch them (doc/design_review.rst).
 
 ## Layout of the repository
 
@@ -196,8 +182,7 @@ gives release 1.1's. Release 1.2's check results are in runs/release12.rst (E2) 
 | tb/ | self-checking testbenches of the top (scm_tb.sv) and of the partition (scm_tx_tb.sv) |
 | tests/ | generated vectors (see model/gen_cases.py), scan and VDD_TX-cut benches |
 | constraints/ | SDC per mode and level, UPF |
-| eco/ | release 1.2's patches to the RTL, model and testbench, and the registers the ECO must change |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the release 1.2 ECO stage |
+| flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the project's own checks and the landing script |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | runs/ | run table, run records, report excerpts and layout pictures |
@@ -214,19 +199,18 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 1.1 took 17 minutes for the partition and 45 minutes for the top from floorplan on 8 cores; E2's `make -j2 signoff` of all three configurations from an empty build/ took 2 hours 22 minutes on 15 cores |
-| `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run of scm_tx, scm and scm_eco, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, in a run of its own |
+| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 2.0 took about 20 minutes for the partition and 60 minutes for the top from floorplan on 8 cores; C2's `make -j2 signoff` of both levels from an empty build/ took 2 hours 28 minutes on 8 cores |
+| `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run of scm_tx and scm, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, in a run of its own |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
 | `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
-| `make scan-sim` | the shift simulation through all eight chains, of release 1.1's stitched databases and then of the ECO's final netlist (`make scan-sim-eco`) |
-| `make final-scm_eco`, `make signoff-scm_eco` | the release 1.2 ECO (patched sources, synthesis, patch stage, repair rounds, fill and GDS in build/scm_eco) and its sign-off with the own checks |
-| `make eco-record` | writes signoff/scm_eco.frozen.toml and runs/scm_eco.png from the final databases (generated files, committed) |
-| `make model-eco`, `make xprop-eco` | the patched model's tests and the four-state check of the patched RTL |
+| `make scan-sim` | the shift simulation through all eight chains of both levels' stitched databases |
+| `scripts/path_classes.py`, `scripts/stage_endpoints.tcl`, `scripts/slvt_trial.tcl`, `scripts/worst_paths.tcl` | the path class analysis of doc/plan.rst, "Release 2.0 speed grade": endpoints of a stage or of flat timing (ENDPOINTS_FILE of scripts/flat_timing.tcl) sorted into classes, the SLVT trial in the timer, and each level's worst flat path |
 
 The own checks cover what signoff leaves out: the clamp check on the routed top, the VDD_TX-cut
 simulation on the routed netlists, the static drop of both levels added, utilization over the
-L, the SLVT share, flat timing of both levels in every mode at SS and FF, and the slew at
-every clock network pin of both levels against the SDCs' clock-path limit at SS, TT and FF.
+L, the SLVT share, the data nets' fanout, flat timing of both levels in every mode at SS and FF,
+and the slew at every clock network pin of both levels against the SDCs' clock-path limit at
+SS, TT and FF.
 `python3 scripts/power_breakdown.py build` splits sign-off's power figures by group, unit,
 SRAM and clock gate.
 
@@ -235,7 +219,6 @@ SRAM and clock gate.
     scripts/ci.sh
 
 This runs the model's tests, the four-state reset check, signoff's lock, design, bench,
-coverage and mutant groups at both levels and for the release 1.2 patch (with its model tests
-and four-state check), the flow through placement and scan stitching,
+coverage and mutant groups at both levels, the flow through placement and scan stitching,
 early sign-off on the placed databases and the floorplan check. `.ci/run` installs what it
 needs and calls it.
