@@ -55,7 +55,8 @@ The own checks of the top in the same call:
    vddtx_cut    PASS  3703 flops monitored (512 joined late), bypass coefficients 2912 in cut 1
                       and 3072 in cut 2, 1024 after return 1, 83 after return 2
 
-The partition's: fanout PASS (20814 data nets, the widest with 32 loads), slvt PASS (4.44%).
+The partition's own checks: fanout PASS (20814 data nets, the widest with 32 loads) and slvt
+PASS (4.44%).
 
 On C2's build (handoff-check in C2's clone at 5c80ee5, scan-sim in the clone of ce10260, every
 stage reported up to date):
@@ -92,9 +93,10 @@ Global route is given by its summary only.
    * - stage
      - scm_tx
      - scm
-   * - placement
-     - -2.8 ps, 3,763 um2
-     - -2.7 ps, 15,030 um2, 53.6% of the L with the partition
+   * - placement (4_place)
+     - -2.8 ps, 3,763 um2: MAC 116 under 30 ps at -0.0, interpolators 10 at -2.8
+     - -2.7 ps, 15,030 um2, 53.6% of the L with the partition: MAC 81 under 30 ps at -2.7,
+       interpolators 11 at +6.9
    * - scan stitching (5_scan)
      - -34.5 ps, 45 violating (MAC 43 at -34.5, interpolators 2 at -7.5)
      - -120.3 ps, 83 violating (MAC 82 at -120.3, interpolators 1 at -1.8)
