@@ -34,20 +34,33 @@ add_pst_state tx_off -pst scm_modes -state {ON OFF GROUND}
 # Every partition output goes through an AND gate of the top, which the RTL instantiates
 # (scm_clamp inside u_tx_clamps) and which is powered from VDD. The gates are named here as
 # the isolation, because the kit has no isolation cell and none may be inserted.
-set clamped_ports {p_valid 1 p_index 5 p_word 64 build_busy 1 scan_out 3}
-set clamp_gates {}
-foreach {port width} $clamped_ports {
-  for {set bit 0} {$bit < $width} {incr bit} {
-    set domain_pin [expr {$width == 1 ? "u_tx/$port" : "u_tx/$port\[$bit\]"}]
-    lappend clamp_gates [list u_tx_clamps/u_clamp_$port/g_bit\[$bit\]/u_and $domain_pin]
+proc clamp_gates {ports} {
+  set gates {}
+  foreach {port width} $ports {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      set domain_pin [expr {$width == 1 ? "u_tx/$port" : "u_tx/$port\[$bit\]"}]
+      lappend gates [list u_tx_clamps/u_clamp_$port/g_bit\[$bit\]/u_and $domain_pin]
+    }
   }
+  return $gates
 }
 
+# Data outputs open with the power controller's clamp-open register or scan_mode.
 set_isolation iso_tx_outputs -domain PD_TX \
-  -applies_to outputs \
+  -elements {u_tx/p_valid u_tx/p_index u_tx/p_word u_tx/build_busy} \
   -clamp_value 0 \
   -isolation_supply SS_AON \
   -isolation_signal clamp_enable \
   -isolation_sense low \
   -location parent \
-  -instance $clamp_gates
+  -instance [clamp_gates {p_valid 1 p_index 5 p_word 64 build_busy 1}]
+
+# The scan outputs open on scan_mode alone.
+set_isolation iso_tx_scan_out -domain PD_TX \
+  -elements {u_tx/scan_out} \
+  -clamp_value 0 \
+  -isolation_supply SS_AON \
+  -isolation_signal scan_mode \
+  -isolation_sense low \
+  -location parent \
+  -instance [clamp_gates {scan_out 3}]

@@ -53,6 +53,16 @@ module scm (
     .reset   (ring_rst)
   );
 
+  // The ring bridge refuses requests while the ring reset is low, because until that reset
+  // reaches the node the node's power-up state can hold a request that no frame carried.
+  logic ring_down;
+
+  scm_reset_sync u_ring_down (
+    .clk     (clk),
+    .reset_n (ring_rst_n),
+    .reset   (ring_down)
+  );
+
   // SCHEDULE
   logic       hold;
   logic       tx_valid;
@@ -415,6 +425,7 @@ module scm (
 
   // REGISTER RING
   logic        ring_request;
+  logic        ring_request_open;
   logic        ring_request_write;
   logic [11:0] ring_request_address;
   logic [31:0] ring_request_data;
@@ -430,6 +441,7 @@ module scm (
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .request          (ring_request),
+    .request_open     (ring_request_open),
     .request_write    (ring_request_write),
     .request_address  (ring_request_address),
     .request_data     (ring_request_data),
@@ -441,7 +453,9 @@ module scm (
   scm_ring_bridge u_ring_bridge (
     .clk              (clk),
     .rst              (rst),
+    .ring_down        (ring_down),
     .request          (ring_request),
+    .request_open     (ring_request_open),
     .request_write    (ring_request_write),
     .request_address  (ring_request_address),
     .request_data     (ring_request_data),

@@ -44,18 +44,9 @@ module scm_interp (
   // SLOT SELECTS
   logic [1:0] slot_next;
   logic [1:0] slot_after;
-  logic [1:0] build_slot_next;
-  logic [3:0] position_slots;
-  logic [3:0] build_slots;
 
   assign slot_next = drop_index + 2'd1;
   assign slot_after = drop_index + 2'd2;
-  assign build_slot_next = build_slot + 2'd1;
-  assign position_slots = (4'b0001 << drop_index) | (4'b0001 << slot_next);
-  assign build_slots = (4'b0001 << build_slot) | (4'b0001 << build_slot_next);
-
-  assign rx_in_use = rx_started ? (position_slots | build_slots) : 4'b0000;
-  assign tx_in_use = tx_started ? (position_slots | build_slots) : 4'b0000;
 
   // POSITION STEP AT B
   logic [13:0] weight_sum;
@@ -89,6 +80,29 @@ module scm_interp (
     end
   end
 
+  // SLOTS IN USE
+  // A root write is judged against the slots in use after this edge's boundary and started
+  // flags, so a write to a slot that the boundary puts into use is refused. The boundary
+  // reads the loaded bits from before the edge, and the write's store cycle then never
+  // falls on a slot in use.
+  logic [1:0] drop_index_next;
+  logic [1:0] build_slot_next;
+  logic [3:0] position_slots;
+  logic [3:0] build_slots;
+  logic       rx_started_next;
+  logic       tx_started_next;
+
+  assign drop_index_next = advance ? slot_next : drop_index;
+  assign build_slot_next = tx_sweep_start ? drop_index : build_slot;
+  assign position_slots = (4'b0001 << drop_index_next) | (4'b0001 << 2'(drop_index_next + 2'd1));
+  assign build_slots = (4'b0001 << build_slot_next) | (4'b0001 << 2'(build_slot_next + 2'd1));
+  assign rx_started_next = rx_started || (rx_loaded[drop_index] && rx_loaded[slot_next]);
+  assign tx_started_next = !tx_clear
+                        && (tx_started || (tx_loaded[drop_index] && tx_loaded[slot_next]));
+
+  assign rx_in_use = rx_started_next ? (position_slots | build_slots) : 4'b0000;
+  assign tx_in_use = tx_started_next ? (position_slots | build_slots) : 4'b0000;
+
   // LOADED BITS
   // A set from the registers wins over a clear in the same cycle.
   logic [3:0] advance_clear;
@@ -115,12 +129,8 @@ module scm_interp (
       rx_started <= 1'b0;
       tx_started <= 1'b0;
     end else begin
-      rx_started <= rx_started || (rx_loaded[drop_index] && rx_loaded[slot_next]);
-      if (tx_clear) begin
-        tx_started <= 1'b0;
-      end else begin
-        tx_started <= tx_started || (tx_loaded[drop_index] && tx_loaded[slot_next]);
-      end
+      rx_started <= rx_started_next;
+      tx_started <= tx_started_next;
     end
   end
 

@@ -2,8 +2,10 @@
 module scm_ring_bridge (
   input  logic        clk,
   input  logic        rst,
-  // from the ring node, held while the request is high
+  input  logic        ring_down,           // ring reset, synchronized to clk
+  // from the ring node, fields held until the acknowledge
   input  logic        request,
+  input  logic        request_open,
   input  logic        request_write,
   input  logic [11:0] request_address,
   input  logic [31:0] request_data,
@@ -21,12 +23,17 @@ module scm_ring_bridge (
   input  logic [31:0] response_data
 );
 
-  // REQUEST EDGE
-  // The edge detector resets to "request seen", so that a request already raised when the core
-  // reset ends is never carried out late.
-  logic request_level;
-  logic request_seen;
-  logic request_edge;
+  // REQUEST
+  // A request is taken once it has been high for three edges, and is carried out only if its
+  // window is still open in a sample taken two edges after the request's first one. So when
+  // clk stops and runs again, a request is judged on a sample taken after the stop, unless the
+  // stop began in the three cycles before the access edge.
+  logic       request_level;
+  logic       open_level;
+  logic [1:0] request_age;
+  logic       taken;
+  logic       take;
+  logic       abort;
 
   scm_sync #(
     .WIDTH (1)
@@ -36,27 +43,45 @@ module scm_ring_bridge (
     .sync_out (request_level)
   );
 
+  scm_sync #(
+    .WIDTH (1)
+  ) u_open_sync (
+    .clk      (clk),
+    .async_in (request_open),
+    .sync_out (open_level)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      request_seen <= 1'b1;
-    end else begin
-      request_seen <= request_level;
+    if (rst || !request_level) begin
+      request_age <= 2'd0;
+    end else if (request_age != 2'd2) begin
+      request_age <= request_age + 1'b1;
     end
   end
 
-  assign request_edge = request_level && !request_seen;
+  assign take = request_level && request_age == 2'd2 && !taken;
+
+  // A request that is high when the core reset ends counts as taken, so it is refused rather
+  // than carried out a second time.
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      taken <= 1'b1;
+    end else if (!request_level) begin
+      taken <= 1'b0;
+    end
+  end
 
   // ACCESS
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
     end else begin
-      access_valid <= request_edge;
+      access_valid <= take && open_level && !ring_down;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_edge) begin
+    if (take) begin
       access_write <= request_write;
       access_address <= request_address;
       access_data <= request_data;
@@ -64,19 +89,23 @@ module scm_ring_bridge (
   end
 
   // ACKNOWLEDGE
-  // The response registers have no reset, so that a response sampled by the ring side while
-  // the core enters reset stays stable.
+  // A taken request that is not carried out is refused with an acknowledge of its own. The
+  // acknowledge and the response registers have no reset, so that a response that the ring
+  // side may be sampling stays stable through a core reset. The acknowledge still falls once
+  // the request is low.
+  assign abort = !rst && request_level && taken && !acknowledge && !access_valid && !response_valid;
+
   always_ff @(posedge clk) begin
     if (response_valid) begin
       acknowledge_done <= response_done;
       acknowledge_data <= response_data;
+    end else if (abort) begin
+      acknowledge_done <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      acknowledge <= 1'b0;
-    end else if (response_valid) begin
+    if (response_valid || abort) begin
       acknowledge <= 1'b1;
     end else if (!request_level) begin
       acknowledge <= 1'b0;

@@ -7,8 +7,9 @@ module scm_ring_node (
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_valid,
   output logic [7:0]  ring_out_data,
-  // request to the core clock side, held while the request is high
+  // request to the core clock side, fields held until it is acknowledged
   output logic        request,
+  output logic        request_open,        // the frame's window, from before the request until its deadline
   output logic        request_write,
   output logic [11:0] request_address,
   output logic [31:0] request_data,
@@ -127,8 +128,15 @@ module scm_ring_node (
   end
 
   // HANDSHAKE
+  // A local frame is taken only while the handshake is idle, and the request then stays high
+  // until the core clock side acknowledges it, even past the deadline. request_open closes
+  // at the deadline, so the core clock side refuses a request that it sees only after its
+  // window.
   logic        acknowledge_level;
   logic        pending;
+  logic        idle;
+  logic        take_frame;
+  logic        acknowledged;
   logic        answered;
   logic        answer_done;
   logic [31:0] answer_data;
@@ -145,29 +153,46 @@ module scm_ring_node (
 
   assign frame_local = frame_command[7:6] != OP_DONE && frame_command[7:6] != OP_REFUSED
                     && frame_command[5:0] == 6'd0;
+  assign idle = !pending && !request && !acknowledge_level;
+  assign take_frame = frame_end && frame_local && idle;
+  assign acknowledged = request && acknowledge_level;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       request <= 1'b0;
       pending <= 1'b0;
-      answered <= 1'b0;
-    end else if (frame_end && frame_local) begin
+    end else if (take_frame) begin
       pending <= 1'b1;
-      answered <= 1'b0;
-    end else if (deadline) begin
-      pending <= 1'b0;
-      request <= 1'b0;
-    end else if (request && acknowledge_level) begin
+    end else if (acknowledged) begin
       request <= 1'b0;
       pending <= 1'b0;
-      answered <= 1'b1;
-    end else if (pending && !request && !acknowledge_level) begin
+    end else if (pending && !request) begin
       request <= 1'b1;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (frame_end && frame_local) begin
+    if (ring_rst) begin
+      request_open <= 1'b0;
+    end else if (take_frame) begin
+      request_open <= 1'b1;
+    end else if (deadline || acknowledged) begin
+      request_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      answered <= 1'b0;
+    end else if (frame_end && frame_local) begin
+      answered <= 1'b0;
+    end else if (acknowledged && request_open && !deadline) begin
+      answered <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (take_frame) begin
       request_write <= frame_command[7:6] == OP_WRITE;
       request_address <= frame_address;
       request_data <= frame_data;
@@ -175,7 +200,7 @@ module scm_ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (request && acknowledge_level) begin
+    if (acknowledged) begin
       answer_done <= acknowledge_done;
       answer_data <= acknowledge_data;
     end
