@@ -493,6 +493,16 @@ Where requests meet
      - the access is done once or not at all; the response is op 2 only if it was done
    * - ring_rst_n during a ring access
      - the access is done once or not at all; the response is lost
+   * - clk stops during a ring access
+     - the access is carried out at most once, with its own frame's fields, inside its window
+       or not at all, and is answered op 2 only if it was carried out inside its window. A
+       stop that begins in the last three clk cycles before the access edge delays the access
+       to the first clk edges after clk runs again. Requests for this node that arrive while
+       an earlier one still waits for clk are refused with op 3 and not carried out
+   * - root write and a transmit sweep boundary at one edge
+     - the boundary goes first, and the write is judged against the position, build slot and
+       started flags after it. A write to slot a + 2 at the boundary that moves the position
+       to a + 1 is refused (op 3, ERROR[0]) and the position advances
 
 Resets
 ------
@@ -510,7 +520,7 @@ Resets
        (which then runs a transmit reset), every loaded bit and valid flag
      - the ring side, the memories' contents
    * - ring_rst_n
-     - 8 ring_clk cycles, with ring_clk running
+     - 8 ring_clk cycles, with ring_clk and clk running
      - the ring node and its half of the handshake
      - every register, the core, the coefficient stream
    * - transmit reset (internal)
@@ -518,7 +528,8 @@ Resets
      - every register of the transmit side, the transmit loaded bits and copy valid flags
      - the receive side and all always-on logic
 
-Each reset is taken through a two-stage synchronizer in its own clock domain. rst_n sampled
+Each reset is taken through a two-stage synchronizer in its own clock domain, and ring_rst_n
+also in the clk domain. Until both resets have acted, no ring request is carried out. rst_n sampled
 high at edge 0 releases the core at edge 2, and the first gain read of tap 0 is at edge 4.
 No port takes a transfer while the logic behind it is in reset: gain_ready and coef_valid are
 low during the core reset, and ring frames are dropped during the ring reset. Ring requests

@@ -301,7 +301,8 @@ the next boundary of its side, and the always-on side marks its half valid then,
 reading any transmit output. An assertion checks that no build is busy at a boundary.
 
 A root write from the ring is issued to the side in one cycle and done in the next. The
-interpolator pauses its read in that cycle and retries the same address.
+interpolator pauses its read in that cycle and retries the same address. A root write is judged
+against the slots in use after the edge at which it is taken, so at B the boundary goes first.
 
 After the core reset the position is (0, 0) and stays there until the receive side is
 started. Before the transmit side can serve after a power-up, software reloads the transmit
@@ -388,16 +389,33 @@ Clocks
      - 10 ns
      - shift mode only
 
-The only crossings are the resets, each through a two-stage synchronizer in its own domain,
-and the ring handshake. The ring node raises a request level with the frame's fields held in
-registers, and the clk side takes the request on its rising edge after a two-stage
-synchronizer, performs the access and raises an acknowledge with the response held in
-registers, which the ring side takes after its own synchronizer (four-phase). The clk side's
-edge detector resets to "request seen", so a request in flight at a core reset is never
-carried out late. The response registers have no reset, so a response that the ring side
-samples just as the core enters reset is stable. The ring side waits for the acknowledge to
-be low before it raises a new request, and answers op 3 if no acknowledge arrives within its
-16-cycle frame latency.
+The only crossings are the resets and the ring handshake. Each reset enters a two-stage
+synchronizer in its own domain, and ring_rst_n also enters one in the clk domain, so that the
+clk side refuses ring requests until the ring reset has reached the node.
+
+The ring handshake is four-phase, and the request fields and the response sit in registers
+for the whole of it:
+
+- The ring node takes a frame for this node only while the handshake is idle, that is with
+  the request low and its synchronized acknowledge low. It writes the frame's fields, raises
+  request_open, and raises the request one ring_clk cycle later.
+- The request and the fields stay until the acknowledge arrives, even past the frame's
+  deadline. request_open falls at the deadline.
+- The clk side takes the request once its synchronized level has been high for three edges,
+  and captures the fields then. It carries out the access only if request_open, synchronized
+  and sampled two edges after the request's first sample, is still high and the ring reset is
+  not asserted. Otherwise it refuses the request. Either way it raises an acknowledge with
+  the response (done and data) in registers, and lowers it once it sees the request low.
+- The ring side takes the response when its synchronized acknowledge is high, lowers the
+  request, and waits for the acknowledge to fall before it takes another frame.
+- The response byte is op 2 only if an acknowledge of a done access arrived before the
+  deadline, and op 3 otherwise.
+
+A request that is still high when the core reset ends is refused, because it may already have
+been carried out. The acknowledge and the response registers have no reset, so a response that
+the ring side samples while the core enters reset stays stable. When clk stops, the window is
+checked on a sample taken after the stop, unless the stop began in the last three clk cycles
+before the access edge (interface note, "Where requests meet").
 
 Clock gating is used throughout. Synthesis puts an ICG on every register group that shares an
 enable, and every such gate is enabled during reset so that synchronous resets reach its

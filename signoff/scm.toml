@@ -193,17 +193,17 @@ lib = { SS = "build/scm_tx/scm_tx_tx_on_SS.lib", TT = "build/scm_tx/scm_tx_tx_on
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous reset inputs, each taken through a two-stage synchronizer in its own clock domain"
+reason = "asynchronous reset inputs, each taken through a two-stage synchronizer in its own clock domain; ring_rst_n also through one in the clk domain, which holds the ring bridge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_reg", "u_ring_bridge.acknowledge_reg"]
-reason = "request and acknowledge levels of the four-phase ring handshake, each taken through a two-stage synchronizer"
+from = ["u_ring_node.request_reg", "u_ring_node.request_open_reg", "u_ring_bridge.acknowledge_reg"]
+reason = "request, window and acknowledge levels of the four-phase ring handshake, each taken through a two-stage synchronizer; the request stays high until the acknowledge, and the acknowledge until the request is seen low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write*", "u_ring_node.request_address*", "u_ring_node.request_data*", "u_ring_bridge.acknowledge_done*", "u_ring_bridge.acknowledge_data*"]
-reason = "request fields and response held in registers for the whole handshake, taken only on the synchronized request edge or acknowledge level"
+reason = "the request fields are written only while the handshake is idle and held until the request falls after its acknowledge (or at a ring reset, which clk must run through and which lasts far longer than the take), and the clk side takes them once the synchronized request has been high for three edges; the response is written only at the edge at which the acknowledge rises and held while it is high, and the ring side takes it on the synchronized acknowledge level"
 
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
