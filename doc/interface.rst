@@ -186,22 +186,24 @@ A word is transferred at every edge at which gain_valid and gain_ready are both 
 word is written to gain bank tap[1:0] at bank address {tap[4:2], r, q}. gain_ready is low
 while the core is in reset, and rises at the first edge after the core reset ends, so the
 first word can be taken at edge 3. The port holds two words (the input register and the
-holding register), so gain_ready falls one cycle after a word starts to wait.
+holding register). For x >= 2, gain_ready is sampled high at edge x + 1 exactly when every
+word taken before edge x has been written at or before edge x.
 
 The generator sends an update of a tap as one burst: its 32 words in index order, 0 to 31.
-Other orders are taken too, and then only the read window rule below applies.
+Other orders are taken too and follow the same rules, but are not promised to be used whole.
 
 Which gains a tap matrix uses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Let E(n, s) be the edge at which step s of tap n is read, and R(n) = E(n, 0) the edge of the
-first gain read of tap n (plan, "Tap schedule"). Without hold E(n, s) = R(n) + s. A hold edge
+first gain read of tap n (plan, "Tap schedule"). L(n) is the last edge before R(n) that is not a
+hold edge, at which tap n is decided. Without hold E(n, s) = R(n) + s and L(n) = R(n) - 1. A hold edge
 (plan, "Back-pressure") repeats the step of the edge before it, and every later step moves one
 edge. The window of tap n runs from R(n) to the edge before R(n + 1), which is R(n) + T - 1
 without hold, where T = 512 / COLUMNS. Words are written in the order taken. A word taken at
 edge t is written at the first edge w > t at which all of these hold:
 
-- every earlier word has been written;
+- every earlier word has been written at an earlier edge;
 - its bank is not read at edge w (at COLUMNS = 1 and 2 a tap reads its bank at E(n, s) for
   even s, at COLUMNS = 4 at every step of its window, and at every hold edge of its window
   the bank of the tap in progress is busy too);
@@ -303,7 +305,7 @@ carried out at most once.
 Register map
 ------------
 
-Addresses are word addresses. Reads of write-only fields return zero.
+Addresses are word addresses. Write-only fields, and bits that no field names, read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +325,7 @@ Addresses are word addresses. Reads of write-only fields return zero.
    * - 0x002
      - INTERP_STEP
      - RW
-     - [12:0] weight step per sweep, 0 to 4096; a larger value is stored as 4096
+     - [12:0] weight step per sweep, 0 to 4096. A data word above 4096 is stored as 4096
    * - 0x003
      - DROP_LOADED
      - RW1S
@@ -359,8 +361,9 @@ Addresses are word addresses. Reads of write-only fields return zero.
      - transmit root store, address {slot[1:0], r[2:0], c[2:0]}
 
 All registers reset to zero with the core reset, except ID. The ring reset alone changes no
-register. Addresses 0x009 to 0x7FF and 0xA00 to 0xFFF are unmapped. A request to one of them
-gives op 3 and sets ERROR[3], and a read of one returns zero.
+register. A write to a read-only register is ignored and answered op 2. Addresses 0x009 to
+0x7FF and 0xA00 to 0xFFF are unmapped. A request to one of them gives op 3 and sets ERROR[3],
+and a read of one returns zero.
 
 A root write carries one complex root in data[11:0] (real) and data[27:16] (imaginary), each
 12-bit two's complement with 10 fraction bits. Root (r, c) of slot s is element (r, c) of that
@@ -418,7 +421,8 @@ each transmit reset. Until a side is started its interpolator is idle and uses n
 Once a side is started, a slot is in use on that side while it is one of the two slots of the
 current position or of the build position (plan, "Interpolation"). A root write to a slot in
 use is refused. So is a transmit root write, or a transmit DROP_LOADED bit, while the power
-state is OFF or RESET. An accepted root write clears the loaded bit of its slot on its side.
+state is OFF or RESET. Such a DROP_LOADED write still sets its receive bits, and is answered
+op 3. An accepted root write clears the loaded bit of its slot on its side.
 Writing 1 to a DROP_LOADED bit sets it. The core reset clears every loaded bit, and a transmit
 reset clears the transmit bits. When the position moves from drop a to a + 1, the loaded bit
 of slot a is cleared on both sides.
@@ -442,14 +446,17 @@ handshake with the power manager.
 A request withdrawn before the controller has acted on it (before the next tap boundary in
 ACTIVE) is dropped. One withdrawn while the controller drains lets the drain finish and
 returns it to IDLE with no ack. One withdrawn after the ack rose starts power-up at once if
-the rail is good, and the ack falls. pwr_tx_rail_good low at any time outside OFF closes the
-clamps in the next cycle, sets ERROR[2] and takes the controller to OFF, so a new transmit
-reset always follows; the ack stays low then unless a request is present, and power-up
-starts when the rail is good again. Coefficients
-of taps in flight at such a loss are wrong, and the taps after it take the bypass path.
+the rail is good, and the ack falls. A rail loss (pwr_tx_rail_good low outside OFF) first
+sampled at edge e takes the controller to OFF at edge e + 1, closes the clamps in the next
+cycle and sets ERROR[2], so a new transmit reset always follows; the ack stays low then
+unless a request is present, and power-up starts when the rail is good again. Taps with
+L(n) <= e are in flight at such a loss and are sent with wrong coefficients, and later taps
+take the bypass path.
 
 pwr_tx_active is high while the power state is ACTIVE, that is while taps are formed through
-the transmit root.
+the transmit root. A request first sampled at edge e acts at the first tap n with L(n) > e. A
+state change taken for tap n is registered at edge L(n), so pwr_tx_active and STATUS[10:8]
+show it from L(n) + 1.
 
 Where requests meet
 -------------------
@@ -484,9 +491,10 @@ Where requests meet
    * - power request in mid tap
      - acts at the next tap boundary; the running tap completes on its own path
    * - power request and a sweep boundary at which bypass would end
-     - the request wins, bypass does not end
+     - a request first sampled at L(0) - 1 or earlier wins, and a later one acts at the next
+       tap boundary
    * - pwr_tx_rail_good falls in mid tap
-     - clamps close at once, ERROR[2]; the taps in flight are lost
+     - clamps close at once, ERROR[2]; the taps in flight are sent with wrong coefficients
    * - coef_ready low
      - the datapath holds; nothing is lost or reordered
    * - rst_n during a ring access
@@ -531,8 +539,11 @@ Resets
 Each reset is taken through a two-stage synchronizer in its own clock domain, and ring_rst_n
 also in the clk domain. Until both resets have acted, no ring request is carried out. rst_n sampled
 high at edge 0 releases the core at edge 2, and the first gain read of tap 0 is at edge 4.
+ring_rst_n sampled low at ring_clk edge f clears the ring node at f + 2. Sampled high at
+ring_clk edge k, it lets the node take byte 0 of a frame at k + 2.
 No port takes a transfer while the logic behind it is in reset: gain_ready and coef_valid are
 low during the core reset, and ring frames are dropped during the ring reset. Ring requests
 for this node during a core reset are answered with op 3. gain_ready is a register, so it is
-still high at the edge at which the synchronized core reset takes hold. A word offered at that
-edge is taken and lost with the port's other words, and never written or counted.
+still high at the edge at which the synchronized core reset takes hold. A word that the
+arbiter grants at that edge is still written, and the other words in the port are lost. A word
+offered at that edge is taken and lost with them, and never written or counted.

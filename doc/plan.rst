@@ -240,16 +240,16 @@ array and the packer never depend on a transmit output for control.
 Back-pressure
 -------------
 
-The packer's FIFO holds four words. It raises hold when it holds two or more words and
-coef_ready was low at the last edge, and hold is a register. In a hold cycle no step is
-issued, and every datapath register keeps its value: the schedule, the tap reader, operand
-and pipeline registers, accumulators, tag delay lines, the bypass delay line and the clamp
-register. Each datapath memory sees the same ce_in and addr_in in a hold cycle as in the last
-cycle without hold, with we_in low, so its read data after the hold cycle are those from
+The packer's FIFO holds four words. hold is a register, high after edge e when the FIFO held
+two or more words before e and coef_ready was sampled low at edge e - 1. In a hold cycle no
+step is issued, and every datapath register keeps its value: the schedule, the tap reader,
+operand and pipeline registers, accumulators, tag delay lines, the bypass delay line and the
+clamp register. Each datapath memory sees the same ce_in and addr_in in a hold cycle as in the
+last cycle without hold, with we_in low, so its read data after the hold cycle are those from
 before it. The datapath writes no memory in a hold cycle. The gain port, the interpolators,
-the registers and the ring are not held. The FIFO therefore never receives more than two
-words after hold is raised, and no word is lost. The latency bound is not promised for a tap
-that meets a hold.
+the registers and the ring are not held. The FIFO therefore never receives more than two words
+after hold is raised, and no word is lost. The latency bound is not promised for a tap that
+meets a hold.
 
 Gain banks and arbiter
 ----------------------
@@ -277,7 +277,8 @@ At each transmit sweep boundary B, in this order:
    half is valid.
 #. The build position is latched: (a_b, w_b) = (a, w), with the loaded state of slots a_b
    and a_b + 1 on each side, and whether the receive side was started.
-#. A started transmit side starts building its idle half from (a_b, w_b).
+#. A started transmit side starts building its idle half from (a_b, w_b) and clears that
+   half's valid bit.
 #. If the receive side is started, the position steps: w' = w + INTERP_STEP. If w' < 4096,
    w = w'. Otherwise, if slot a + 2 is loaded on the receive side, and also on the transmit
    side while the transmit side is started, a = a + 1 and w = w' - 4096, and slot a (the old one) is no
@@ -290,7 +291,7 @@ At each receive sweep boundary C, the receive array's step 0 of tap 0:
 #. If a receive build was started at the previous boundary, its half becomes valid if the
    build started from loaded slots. The receive side then swaps to its idle half if valid.
 #. If the receive side was started at the last B, it starts building its idle half from
-   (a_b, w_b).
+   (a_b, w_b) and clears that half's valid bit.
 #. Coefficients are enabled while the receive active half is valid.
 
 So sweep m + 1 at both arrays uses roots built from the position latched at B of sweep m,
@@ -357,12 +358,13 @@ Power controller
 The core reset puts the controller in OFF, so the chip starts in bypass and runs a transmit
 reset as soon as the rail is good. pwr_tx_rail_good low in RESET, IDLE, ACTIVE or DRAIN takes
 the controller to OFF in the next cycle and sets ERROR[2]. The power inputs are registered
-once, so a request first sampled at edge e acts at the first tap boundary at or after
-e + 2. While the state is OFF or RESET the transmit loaded bits, started flag, copy valid
+once, so a request first sampled at edge e acts at the first tap n with L(n) > e (interface
+note, "Which gains a tap matrix uses"), which is the first tap boundary at or after e + 2
+without hold. While the state is OFF or RESET the transmit loaded bits, started flag, copy valid
 flags and active half are held clear on the always-on side.
 
-The clamp enable is the controller's registered clamp-open bit ORed with scan_mode, and it is
-an always-on signal. The transmit clock gate is an ICG on the always-on side, enabled in
+The data clamps' enable is the controller's registered clamp-open bit ORed with scan_mode. The
+three scan-output clamps open on scan_mode alone. Both enables are always-on signals. The transmit clock gate is an ICG on the always-on side, enabled in
 RESET, IDLE, ACTIVE and DRAIN, with its test enable on scan_enable. The transmit reset is a
 register on the always-on side.
 
