@@ -291,12 +291,14 @@ Every frame leaves a node with the same spacing, byte j of it 16 ring_clk cycles
 entered. A request with hop above 0 leaves with hop decremented. A response leaves unchanged. A
 request with hop 0 is for this node: it is carried out, and leaves as a response with hop 0 and
 the same address. Its access edge, the core edge at which it is carried out, lies after byte 6
-of the request has entered and before byte 0 of the response leaves. Seen from the ports, a
+of the request has entered and before byte 0 of the response leaves, unless clk stops (see
+"Where requests meet"). Seen from the ports, a
 read of a counter returns its value at some edge in that range, and a clear keeps exactly the
 counts from its access edge on. A write response echoes the written data. A read response
 carries the register value. A refused request (below), an unmapped address, or an access that
 the core could not complete in time (the core in reset, or its clock stopped) gives op 3, with
-data zero for a read and the written data for a write.
+data zero for a read and the written data for a write. Op 2 means that the access was carried
+out.
 
 While the ring side is in reset ring_out_valid is low and incoming bytes are dropped. A frame
 that is cut by a ring reset is lost; if it was a request for this node, its access is
@@ -414,15 +416,16 @@ ERROR fields, each set by hardware and cleared by writing 1:
 Drop slots
 ~~~~~~~~~~
 
-A side is started once both slots of the current position, a and a + 1 (mod 4), are marked
-loaded on that side. The receive side starts after the core reset, the transmit side after
+A side is started at the edge after both slots of the current position, a and a + 1 (mod 4),
+are marked loaded on that side. The receive side starts after the core reset, the transmit side after
 each transmit reset. Until a side is started its interpolator is idle and uses no slot.
 
 Once a side is started, a slot is in use on that side while it is one of the two slots of the
 current position or of the build position (plan, "Interpolation"). A root write to a slot in
 use is refused. So is a transmit root write, or a transmit DROP_LOADED bit, while the power
 state is OFF or RESET. Such a DROP_LOADED write still sets its receive bits, and is answered
-op 3. An accepted root write clears the loaded bit of its slot on its side.
+op 3. The power state is the one before the write's edge, so a transmit root write accepted at
+the edge at which the state enters OFF is lost with the rest of the transmit slots. An accepted root write clears the loaded bit of its slot on its side.
 Writing 1 to a DROP_LOADED bit sets it. The core reset clears every loaded bit, and a transmit
 reset clears the transmit bits. When the position moves from drop a to a + 1, the loaded bit
 of slot a is cleared on both sides.
@@ -502,15 +505,19 @@ Where requests meet
    * - ring_rst_n during a ring access
      - the access is done once or not at all; the response is lost
    * - clk stops during a ring access
-     - the access is carried out at most once, with its own frame's fields, inside its window
-       or not at all, and is answered op 2 only if it was carried out inside its window. A
-       stop that begins in the last three clk cycles before the access edge delays the access
-       to the first clk edges after clk runs again. Requests for this node that arrive while
-       an earlier one still waits for clk are refused with op 3 and not carried out
+     - the access is carried out at most once, with its own frame's fields. A stop that begins
+       in the last three clk cycles before the access edge, after the core's last sample of
+       the frame's window, delays the access to the first clk edges after clk runs again,
+       where it can follow its op 3 response. Any other stop that lasts past the window
+       refuses the access. The response is op 2 only if the access was carried out in time.
+       Until the core has answered the waiting request, up to 8 ring_clk cycles after clk
+       runs again, later requests for this node are refused with op 3 and not carried out.
+       clk must run during a ring reset (see "Resets")
    * - root write and a transmit sweep boundary at one edge
      - the boundary goes first, and the write is judged against the position, build slot and
        started flags after it. A write to slot a + 2 at the boundary that moves the position
-       to a + 1 is refused (op 3, ERROR[0]) and the position advances
+       to a + 1 is refused (op 3, ERROR[0]) and the position advances. A side that the new
+       position starts is started one edge later
 
 Resets
 ------
@@ -537,7 +544,9 @@ Resets
      - the receive side and all always-on logic
 
 Each reset is taken through a two-stage synchronizer in its own clock domain, and ring_rst_n
-also in the clk domain. Until both resets have acted, no ring request is carried out. rst_n sampled
+also in the clk domain, where it makes the core refuse ring requests. At power-up ring_rst_n
+must be low by the time rst_n rises, so that no request from the node's power-up state is
+carried out. rst_n sampled
 high at edge 0 releases the core at edge 2, and the first gain read of tap 0 is at edge 4.
 ring_rst_n sampled low at ring_clk edge f clears the ring node at f + 2. Sampled high at
 ring_clk edge k, it lets the node take byte 0 of a frame at k + 2.

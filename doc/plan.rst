@@ -403,21 +403,26 @@ for the whole of it:
   request_open, and raises the request one ring_clk cycle later.
 - The request and the fields stay until the acknowledge arrives, even past the frame's
   deadline. request_open falls at the deadline.
-- The clk side takes the request once its synchronized level has been high for three edges,
-  and captures the fields then. It carries out the access only if request_open, synchronized
-  and sampled two edges after the request's first sample, is still high and the ring reset is
-  not asserted. Otherwise it refuses the request. Either way it raises an acknowledge with
-  the response (done and data) in registers, and lowers it once it sees the request low.
+- The clk side takes the request at the third edge at which its synchronized level is high,
+  captures the fields then, and carries out the access at the next edge. It does so only if
+  request_open is still high in a sample whose first synchronizer stage was taken two edges
+  after the request's (three edges before the access edge), and the ring reset is not
+  asserted. Otherwise it refuses the request. Either way it raises an acknowledge with the
+  response (done and data) in registers, and lowers it once it sees the request low.
 - The ring side takes the response when its synchronized acknowledge is high, lowers the
   request, and waits for the acknowledge to fall before it takes another frame.
 - The response byte is op 2 only if an acknowledge of a done access arrived before the
   deadline, and op 3 otherwise.
 
-A request that is still high when the core reset ends is refused, because it may already have
-been carried out. The acknowledge and the response registers have no reset, so a response that
-the ring side samples while the core enters reset stays stable. When clk stops, the window is
-checked on a sample taken after the stop, unless the stop began in the last three clk cycles
-before the access edge (interface note, "Where requests meet").
+The clk side also refuses requests during the core reset, so the node is free for the first
+frame after it. A request taken before a core reset and not yet acknowledged is refused, because
+it may already have been carried out. The acknowledge and the response registers have no reset,
+and a refusal waits until the acknowledge is low, so a response that the ring side may be
+sampling stays stable through a core reset. The clk side refuses requests while the
+synchronized ring_rst_n is low, and at power-up ring_rst_n must be low before rst_n rises, so
+no request from the node's power-up state is carried out. When clk stops, the window is checked
+on a sample taken after the stop, unless the stop began in the last three clk cycles before the
+access edge (interface note, "Where requests meet").
 
 Clock gating is used throughout. Synthesis puts an ICG on every register group that shares an
 enable, and every such gate is enabled during reset so that synchronous resets reach its

@@ -89,11 +89,12 @@ module scm_ring_bridge (
   end
 
   // ACKNOWLEDGE
-  // A taken request that is not carried out is refused with an acknowledge of its own. The
+  // A taken request that is not carried out is refused with an acknowledge of its own, also
+  // during the core reset, so the node is free again for the first frame after it. The
   // acknowledge and the response registers have no reset, so that a response that the ring
-  // side may be sampling stays stable through a core reset. The acknowledge still falls once
-  // the request is low.
-  assign abort = !rst && request_level && taken && !acknowledge && !access_valid && !response_valid;
+  // side may be sampling stays stable through a core reset, and a refusal waits until the
+  // acknowledge is low.
+  assign abort = request_level && taken && !acknowledge && !access_valid && !response_valid;
 
   always_ff @(posedge clk) begin
     if (response_valid) begin
@@ -109,6 +110,29 @@ module scm_ring_bridge (
       acknowledge <= 1'b1;
     end else if (!request_level) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // Checks start once a reset has reached the registers, because a simulation from a
+  // random state runs a few cycles before it does.
+  logic        checking = 1'b0;
+  logic        acknowledge_before;
+  logic        done_before;
+  logic [31:0] data_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+    acknowledge_before <= acknowledge;
+    done_before <= acknowledge_done;
+    data_before <= acknowledge_data;
+  end
+
+  always @(posedge clk) begin
+    if (checking && acknowledge_before && acknowledge) begin
+      assert (acknowledge_done == done_before && acknowledge_data == data_before)
+        else $error("ring response changed while its acknowledge was high");
     end
   end
 
