@@ -141,6 +141,7 @@ proc enable_faults {net scan_output} {
 
 # PARTITION OUTPUTS
 set outputs 0
+set clamp_of [dict create]
 set clamp_users [dict create]
 set enable_sources {}
 foreach iterm [$partition getITerms] {
@@ -196,6 +197,7 @@ foreach iterm [$partition getITerms] {
     failure $pin "clamp $clamp_name, $fault"
   }
   lappend enable_sources {*}$sources
+  dict set clamp_of [plain "$partition_name/$pin"] [list $clamp_name [lsort -unique $sources]]
 }
 
 dict for {clamp pins} $clamp_users {
@@ -207,10 +209,87 @@ if {$outputs == 0} {
   failure $partition_name "has no output pins"
 }
 
+# POWER INTENT
+# Every clamp must be named in the UPF with the partition pin it clamps, and the strategy's
+# isolation signal must open exactly the gates whose netlist enable it drives: a port signal
+# must be the gate's only enable source, and a net must have the same sources as the gate.
+set upf_file [expr {[info exists ::env(UPF)] ? $::env(UPF) : "constraints/scm.upf"}]
+set strategies {}
+if {![file exists $upf_file]} {
+  failure $upf_file "does not exist"
+} else {
+  set upf [interp create]
+  $upf eval {
+    set strategies {}
+    proc set_isolation {name args} {
+      lappend ::strategies [dict merge [dict create name $name] $args]
+    }
+    proc unknown {args} {}
+  }
+  if {[catch {$upf eval [list source $upf_file]} message]} {
+    failure $upf_file "cannot be read: $message"
+  }
+  set strategies [$upf eval {set strategies}]
+  interp delete $upf
+}
+if {$strategies eq {} && [file exists $upf_file]} {
+  failure $upf_file "has no set_isolation"
+}
+
+set named [dict create]
+foreach strategy $strategies {
+  set name [dict get $strategy name]
+  foreach key {-isolation_signal -isolation_sense -clamp_value -instance} {
+    if {![dict exists $strategy $key]} {
+      failure $name "UPF strategy has no $key"
+    }
+  }
+  if {![dict exists $strategy -instance] || ![dict exists $strategy -isolation_signal]} continue
+  if {[dict get $strategy -clamp_value] ne "0" || [dict get $strategy -isolation_sense] ne "low"} {
+    failure $name "UPF strategy does not clamp to 0 on a low enable, as an AND2 clamp does"
+  }
+
+  set signal [dict get $strategy -isolation_signal]
+  set signal_sources ""
+  if {[$block findBTerm $signal] ne "NULL"} {
+    set signal_sources [list [list port $signal]]
+  } elseif {[set signal_net [$block findNet $signal]] ne "NULL"} {
+    lassign [enable_cone $signal_net 0] signal_sources
+  } else {
+    failure $name "UPF isolation signal $signal is neither a port nor a net of the netlist"
+  }
+
+  foreach pair [dict get $strategy -instance] {
+    lassign $pair gate pin
+    if {[dict exists $named $pin]} {
+      failure $pin "named by UPF strategies [dict get $named $pin] and $name"
+    }
+    dict set named $pin $name
+    if {![dict exists $clamp_of $pin]} {
+      failure $pin "named by UPF strategy $name, but no such clamped partition output"
+      continue
+    }
+    lassign [dict get $clamp_of $pin] clamp_name sources
+    if {$clamp_name ne [string map {/ .} $gate]} {
+      failure $pin "UPF strategy $name names gate $gate, the netlist clamps it with $clamp_name"
+    }
+    if {$signal_sources ne "" && $signal_sources ne $sources} {
+      failure $pin "UPF strategy $name opens it on $signal (sources: [join $signal_sources {, }]),\
+                    the netlist on [join $sources {, }]"
+    }
+  }
+}
+dict for {pin data} $clamp_of {
+  if {![dict exists $named $pin]} {
+    failure $pin "clamp [lindex $data 0] is named by no UPF strategy"
+  }
+}
+
 set enable_sources [lsort -unique $enable_sources]
 if {$failures == 0} {
   puts "check_clamps: PASS, $outputs outputs of $partition_name, each through its own AND2 clamp outside\
-        the partition, enabled from [join $enable_sources {, }] ($database)"
+        the partition, enabled from [join $enable_sources {, }], and each named in the UPF\
+        ([llength $strategies] strategies) with the enable that the netlist gives it ($database, $upf_file)"
 } else {
   puts "check_clamps: FAIL, [llength [lsort -unique $failed_pins]] of the $outputs outputs of $partition_name\
         ($database)"
