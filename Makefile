@@ -120,6 +120,11 @@ scan-scm_tx: place-scm_tx
 scan-scm: place-scm
 	$(call stage,scm,scan,cat flow/scan.tcl flow/platform.tcl constraints/scm_scan_shift.sdc build/scm/place.hash,$(SCAN_DB),$(OPENROAD) flow/scan.tcl)
 
+# Both resets from power-up, from 512 random power-up states of the RTL (about three minutes).
+.PHONY: power-on
+power-on:
+	scripts/power_on.sh
+
 # The shift simulation of both stitched levels takes about three minutes, so CI leaves it out.
 # It runs on the stitched databases and then on both levels' final netlists.
 scan-sim: scan-scm_tx scan-scm

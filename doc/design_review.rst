@@ -785,3 +785,177 @@ answered the ones that depended on closure:
 - S7: the placed figure of 53.6% is recorded at every run by the own check utilization.
 - S8: hold repair follows every repair round, and the hold-buffer counts are in
   runs/release20.rst (1,183 over both levels against the budget of 2,000).
+
+Release 2.1 review
+------------------
+
+We worked the repaired ring handshake (plan, "Clocks"), the order of a root write against a
+transmit sweep boundary (plan, "Interpolation") and the resets of the ring (interface, "Register
+ring", "Drop slots", "Where requests meet" and "Resets") through concrete cases, from the
+requirements and these two documents alone. Times put byte 0 of a frame at ring_clk edge 0
+(t = 0), with ring_clk at 5 ns and clk at 833 ps. We read the plan as writing the fields and
+request_open at ring edge 7 and raising the request at ring edge 8 (40 ns), and we let any
+synchronizer stage take one edge more where it resolves late.
+
+Normal operation gave no finding. The request is taken near 44 ns and carried out by about
+47 ns, and its acknowledge reaches the node by ring edge 13 even when both synchronizers resolve
+late. The node is idle again by ring edge 17, five cycles before byte 6 of a frame that starts
+16 cycles after the first, so back-to-back frames for this node are both carried out. The plan
+does not name the ring edge of the deadline. Any edge from 13 to 15 keeps the op 2 promise, and
+the last access after request_open falls then comes about 3.3 ns after the deadline, inside the
+window.
+
+Clock stops outside H1, H2 and H5 gave no finding. A stop before the request's first sample,
+or earlier than the last cycles before the access edge, is refused on a request_open sample
+taken after the restart, also when request_open's synchronizer froze at 1 before the request was
+sampled. A stop with the acknowledge high keeps later frames refused until the acknowledge falls
+after the restart, and a frame that arrives while one waits leaves the waiting one's fields
+alone. Neither side can deadlock while clk runs, because the node waits for the acknowledge to
+fall and the bridge for the request to fall.
+
+Resets outside H2 to H5 gave no finding. With both resets from power-up at the issue's phases
+(clk from 0.4 ns, ring_clk from 4.5 ns, each reset at its minimum length), the clk side sees the
+ring reset from about 1.2 to 41.7 ns, the power-up request raised at 9.5 ns is refused, and no
+register changes. A ring reset alone is seen by the bridge two clk edges after ring_rst_n falls,
+and the bridge's acknowledge falls within 3.3 ns of the node's reset, long before the 40 ns
+reset ends. A core reset between the take and the access refuses the request at the end of the
+reset.
+
+Root writes at B outside H6 gave no finding. A write to slot a + 2 is refused while the position
+advances, and accepted with w = 4096 and ERROR[1] when the transmit side lacks slot a + 2. A
+write to the old slot a is refused because it is the build slot, and one to a + 3 is accepted.
+A DROP_LOADED write at B is seen by the next boundary, and its set wins over the advance's clear.
+The receive boundary C leaves the slots in use unchanged, and a side started by a DROP_LOADED
+write cannot meet another ring access, since frames are 80 ns apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The row "clk stops during a ring access" first promises an access inside its window or
+       not at all, and then delays one to the first clk edges after a restart. "Register ring"
+       still puts every access edge before byte 0 of the response leaves, and the op table
+       calls op 3 "refused or not done". Case: INTERP_STEP = 0x111, then a write of 0x222
+       whose access edge with clk running is near 45 ns. clk stops one cycle before that edge
+       and runs again at 200 ns. The response leaves at 80 ns with op 3, a write of 0x333
+       80 ns later gets op 3, and at the first clk edges after 200 ns the write of 0x222 is
+       carried out, 120 ns after its op 3 left. A HELD_WORDS clear delayed the same way drops
+       counts after software was told that it was not done. A stop just after the access edge
+       also gives op 3 for a write that was done inside its window. The row's "last three clk
+       cycles" cannot be checked, because the plan fixes neither whether the request's first
+       sample is the first synchronizer stage or the bridge's first sight of the level, nor
+       whether the access is at the take edge or the one after. By reading, the stops that
+       delay rather than refuse span two to four cycles.
+     - medium
+     - The row now says that a stop in the last three clk cycles before the access edge can
+       carry the access out after its op 3 response, "Register ring" points to it and says that
+       op 2 means the access was carried out, and the plan fixes the take edge, the access edge
+       and the sample of request_open.
+     - Ring runs, clock-stop trials at 31 stop points 10 to 40 clk edges after byte 6: stops at
+       21 to 23 give the delayed access (op 3, INTERP_STEP then reads 0x222). The bench does not
+       locate the three-cycle window itself
+   * - H2
+     - A frame for this node that meets the tail of an earlier request's refusal gets op 3
+       and is not carried out, although the core runs through its whole window, and no
+       document gives that outcome. Case: rst_n low from 0 to 1,000 ns and reads of ID for
+       this node every 80 ns. The first frame in the reset holds the request, since the plan
+       gives the bridge no answer during the core reset, and the later ones get op 3 as
+       documented. The core is released at about 1,002.5 ns. The bridge refuses the held
+       request near 1,005 ns, the node sees the acknowledge at ring edge 1,020 ns and lowers
+       the request, and it is idle again at 1,035 ns. A frame with byte 0 at 1,000 ns has
+       byte 6 at 1,030 ns and its window from 1,030 to 1,080 ns, wholly after the release, and
+       it is refused. If the node samples the acknowledge's fall one edge late, a frame whose
+       byte 0 enters at 1,005 ns is refused the same way. A clk restart after a long stop
+       leaves a tail of 28 to 47 ns, and "arrive while an earlier one still waits for clk"
+       does not cover a frame in it. "Register ring" gives op 3 here only with the core in
+       reset or its clock stopped, and the requirements ask for an access in the first cycle
+       after each reset.
+     - medium
+     - The clk side now refuses requests during the core reset too (scm_ring_bridge), so the
+       node is idle for the first frame after the reset. The row gives the 8 ring_clk cycles
+       after a clk restart in which later frames are refused.
+     - Not tested: the bench passes on the RTL before the fix as well
+   * - H3
+     - A request that is still high when the core reset ends is refused with a response of
+       its own, but its acknowledge, which has no reset, may already be high with the done
+       response that the node is about to take. The refusal then rewrites the response
+       registers under a high acknowledge. Case: a read of SWEEP_COUNT at a count of 0x0005
+       is carried out and its acknowledge rises at 48.3 ns. rst_n falls at 48.4 ns for 8 clk
+       cycles, and the core is released near 57.5 ns. The bridge sees the request high for
+       three edges and refuses it at about 60.0 ns, writing done 0 and data 0. The node
+       synchronizes the acknowledge at ring edges 50 and 55 ns and samples the response at
+       60 ns, the same instant, so done and the data bits can be taken partly old and partly
+       new (op 2 with 0x0001, say). Reset lengths from 8 to 12 clk cycles move the rewrite
+       across the node's sampling edge at other phases. The plan's statement that the response
+       sits in registers for the whole handshake, on which the crossing waiver rests, then does
+       not hold.
+     - medium
+     - None in the RTL, which refuses only with the acknowledge low and has no reset on the
+       acknowledge, so a high acknowledge and its response stand through a core reset. The plan
+       now says so.
+     - An assertion in scm_ring_bridge that the response holds while the acknowledge is high, in
+       every bench run
+   * - H4
+     - "Resets" states that no ring request is carried out until both resets have acted. The
+       plan refuses requests only while the synchronized ring_rst_n is low, and no document
+       gives the power-up order of the two resets. Case: clk from 0.4 ns and ring_clk from
+       4.5 ns, rst_n low from power-up for 8 clk cycles (core released near 8.7 ns), and
+       ring_rst_n high until 200 ns, then low for 8 ring_clk cycles. The node powers up with
+       a local request pending, request low, request_open high and fields write 0x003 data
+       0x3. It raises the request at its second edge (9.5 ns), the bridge takes it near 12 ns
+       with no ring reset asserted and writes DROP_LOADED = 0x3, and the ring reset changes no
+       register. After both resets STATUS shows rx_started and the first receive root write of
+       the bring-up (0x800) is refused with op 3, the outcome of the power-up fault that this
+       change repairs. A refusal held until the clk side has seen a ring reset would instead
+       stop the ring after a core reset alone, which "Resets" says leaves the ring side as it
+       is. Either reading breaks one of the two statements.
+     - medium
+     - "Resets" in the interface and integration notes: at power-up ring_rst_n must be low by
+       the time rst_n rises.
+     - Not tested: a stated limit. The power-on case inside it is tested by the resets runs
+       (check_power_on) and by scripts/power_on.sh from 512 random power-up states
+   * - H5
+     - No document gives the outcome of a ring reset while clk is stopped. The length column
+       asks for clk running, but a ring reset is what software has to clear a node that
+       refuses every frame while clk is stopped, and the bridge cannot see it. Case: a write
+       of 0x222 to INTERP_STEP with byte 0 at 0 ns. clk stops after the bridge has taken it
+       and before its access edge, near 44.5 ns, and the response leaves with op 3.
+       ring_rst_n is low from 100 to 140 ns with clk still stopped, which clears the node's
+       request and its acknowledge synchronizer. A write of 0x333 with byte 0 at 200 ns finds
+       the node idle, and its request rises at 240 ns while the bridge's synchronizer still
+       holds the first request's level. clk runs again at 245 ns. The bridge carries out the
+       delayed write of 0x222 and raises its acknowledge, and the node takes it at ring edge
+       260 ns, before the second frame's deadline, and answers op 2. INTERP_STEP reads 0x222,
+       the second write was never carried out, and the first was carried out after a ring
+       reset.
+     - low
+     - "Resets" asks for clk running during a ring reset, and the clock-stop row refers to it.
+       The outcome outside that limit is not given.
+     - Not tested: a stated limit
+   * - H6
+     - The order of a root write is given against the position and build slot at B, but not
+       against the other refusal conditions when they change at the write's edge. (a) At
+       a = 0, a transmit root write to slot 3 (0x9C0), which is not in use, with its access
+       edge at the edge at which the controller goes from DRAIN to OFF. Judged before that
+       edge it gets op 2 and is issued then, and it is due in the partition at the next edge,
+       when the transmit clock is stopped and the transmit reset is asserted, so it is
+       answered done and never written. Judged after, it is refused with op 3 and ERROR[0].
+       (b) A transmit DROP_LOADED write at the edge at which RESET ends is refused or sets its
+       bits by the same choice. (c) INTERP_STEP = 4096 at a = 0, every receive slot loaded,
+       and transmit slots 1 and 2 loaded but not 0 after a power-up. The advancing B makes
+       slots 1 and 2 current, which starts the transmit side. A transmit root write to slot 1
+       (0x940) at that B is refused if this start counts as after the boundary. If the started
+       flag is set at the next edge, the write is accepted, clears slot 1 and keeps the side
+       from starting.
+     - low
+     - "Drop slots": a transmit write is judged against the power state before its edge, so one
+       accepted as the state enters OFF is lost (a), and the same rule decides (b). A side
+       starts at the edge after its position's slots are loaded, so the write in (c) is accepted
+       and the side starts later (root-write row).
+     - Not tested

@@ -113,8 +113,9 @@ module scm_ring_bridge (
     end
   end
 
-  // Checks start once a reset has reached the registers, because a simulation from a
-  // random state runs a few cycles before it does.
+  // Checks start once the first core reset has ended, because the acknowledge and the
+  // response registers have no reset and hold their power-up values until then.
+  logic        reset_seen = 1'b0;
   logic        checking = 1'b0;
   logic        acknowledge_before;
   logic        done_before;
@@ -122,6 +123,8 @@ module scm_ring_bridge (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       checking <= 1'b1;
     end
     acknowledge_before <= acknowledge;

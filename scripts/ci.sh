@@ -24,6 +24,7 @@ step() {
 
 step model make model
 step xprop scripts/xprop.sh
+step power-on scripts/power_on.sh
 step function-scm_tx signoff run signoff/scm_tx.toml --only lock,design,bench,coverage,mutants --out build/ci/scm_tx
 step function-scm signoff run signoff/scm.toml --only lock,design,bench,coverage,mutants --out build/ci/scm
 

@@ -186,6 +186,13 @@ module scm_tb;
   longint  first_ring_reset_cycle = -1;
   realtime ring_edge_time [0:63];
 
+  // CLOCK CONTROL
+  bit      clk_running = 1'b1;                 // low holds clk low from the next rising edge
+  realtime ring_stretch = 0.0;                 // added once to the next low phase of ring_clk
+  realtime core_edge_time = 0.0;
+  realtime clock_stop_from [$];                // last clk edge before each stop
+  realtime clock_stop_to [$];                  // first clk edge after it
+
   function automatic void fail(string message);
     if (finished) return;
     error_count++;
@@ -209,6 +216,15 @@ module scm_tb;
   function automatic int current_tap();
     if (step_index < 0) return 0;
     return int'((step_index / T) % TAPS);
+  endfunction
+
+  // 0 clk ran through the range, 1 clk stopped in it, 2 no clk edge in it
+  function automatic int clock_stop_overlap(realtime from_time, realtime to_time);
+    if (core_edge_time < from_time) return 2;
+    foreach (clock_stop_from[index]) begin
+      if (to_time >= clock_stop_from[index] && from_time <= clock_stop_to[index]) return 1;
+    end
+    return 0;
   endfunction
 
   // 0 no overlap, 1 partial overlap, 2 inside a core reset
@@ -258,6 +274,16 @@ module scm_tb;
 
   bit          alternate_valid [0:7];
   logic [31:0] alternate_data [0:7];
+
+  // ROOT WRITE AT A SWEEP BOUNDARY
+  // The position step of a boundary that may meet this write waits for the write's response,
+  // because only the response shows which of the two came first.
+  int          boundary_tag = -1;
+  logic [11:0] boundary_addr;
+  realtime     boundary_byte6;
+  bit          boundary_open = 1'b0;
+  int          boundary_sum;
+  realtime     boundary_lead;                  // byte 6 enters this long before a clk edge
 
   // POWER MODEL
   power_state_t power_state;
@@ -677,8 +703,7 @@ module scm_tb;
   endfunction
 
   // SWEEP RULES
-  function automatic void step_position();
-    int next = int'(position_w) + int'(interp_step);
+  function automatic void apply_step(int next);
     if (next < WEIGHT_ONE) begin
       position_w = 13'(next);
     end else if (rx_loaded[position_a + 2'd2] && (!tx_started || tx_loaded[position_a + 2'd2])) begin
@@ -689,6 +714,24 @@ module scm_tb;
     end else begin
       position_w = 13'(WEIGHT_ONE);
       error_bits[1] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit boundary_write_waiting();
+    logic [1:0] slot = position_a + 2'd2;
+    if (boundary_tag < 0 || boundary_byte6 > $realtime || boundary_addr[7:6] != slot) return 1'b0;
+    if (boundary_addr[11:8] == REG_TX_ROOTS && !tx_started) return 1'b0;
+    return rx_loaded[slot] && (!tx_started || tx_loaded[slot]);
+  endfunction
+
+  function automatic void step_position();
+    int next = int'(position_w) + int'(interp_step);
+    if (boundary_open) fail("bench error: the step of the last boundary is still open");
+    if (next >= WEIGHT_ONE && boundary_write_waiting()) begin
+      boundary_open = 1'b1;
+      boundary_sum = next;
+    end else begin
+      apply_step(next);
     end
   endfunction
 
@@ -1020,6 +1063,10 @@ module scm_tb;
 
   function automatic void core_edge();
     cycle++;
+    core_edge_time = $realtime;
+    if (clock_stop_to.size() > 0 && clock_stop_to[clock_stop_to.size() - 1] == OPEN_END) begin
+      clock_stop_to[clock_stop_to.size() - 1] = $realtime;
+    end
     if (rst_n !== 1'b1) begin
       if (core_up || !core_reset_seen) begin
         int record = reset_record_count % 8;
@@ -1354,11 +1401,28 @@ module scm_tb;
     end
   endfunction
 
-  function automatic void resolve_access(int tag);
+  // Op 2 means that the write came before the boundary, op 3 that it came after.
+  function automatic logic [1:0] boundary_write(int slot, bit write_first);
+    logic [1:0] op;
+    boundary_open = 1'b0;
+    if (write_first) begin
+      op = model_write(access_addr[slot], access_wdata[slot]);
+      apply_step(boundary_sum);
+    end else begin
+      apply_step(boundary_sum);
+      op = model_write(access_addr[slot], access_wdata[slot]);
+    end
+    return op;
+  endfunction
+
+  function automatic void resolve_access(int tag, logic [1:0] response_op);
     int slot = tag % TAGS;
     int overlap = core_reset_overlap(access_t6[slot], $realtime);
+    int stopped = clock_stop_overlap(access_t6[slot], $realtime);
+    bit at_boundary = (tag == boundary_tag);
     logic [1:0] op;
     access_resolved[slot] = 1'b1;
+    if (at_boundary) boundary_tag = -1;
     if (access_addr[slot] == HELD_WORDS_ADDRESS) begin
       held_from[slot] = held_total_at(access_t6[slot]);
       held_to[slot] = held_total_at($realtime, 1);
@@ -1385,8 +1449,17 @@ module scm_tb;
       access_resolved[slot] = 1'b0;
       mark_uncertain(tag);
       access_resolved[slot] = 1'b1;
+    end else if (stopped == 2) begin
+      access_allowed[slot] = 2'b10;
+    end else if (stopped == 1 && response_op !== OP_DONE) begin
+      access_allowed[slot] = 2'b10;
+      access_resolved[slot] = 1'b0;
+      mark_uncertain(tag);
+      access_resolved[slot] = 1'b1;
     end else begin
-      if (access_op[slot] == OP_WRITE) begin
+      if (access_op[slot] == OP_WRITE && at_boundary && boundary_open) begin
+        op = boundary_write(slot, response_op === OP_DONE);
+      end else if (access_op[slot] == OP_WRITE) begin
         op = model_write(access_addr[slot], access_wdata[slot]);
       end else if (access_addr[slot] <= REG_SWEEP_COUNT || access_addr[slot] == HELD_WORDS_ADDRESS) begin
         op = OP_DONE;
@@ -1520,7 +1593,7 @@ module scm_tb;
       if (ring_out_valid !== 1'b1) begin
         fail($sformatf("ring byte %0d of frame %0d missing", index, tag));
       end else if (ring_expect_response[slot]) begin
-        if (index == 0) resolve_access(tag);
+        if (index == 0) resolve_access(tag, ring_out_data[7:6]);
         out_collect[tag % TAGS][index] = ring_out_data;
         case (index)
           0: begin
@@ -2174,6 +2247,151 @@ module scm_tb;
     if (hold_blocked == 0) fail("no gain write met a hold edge");
   endtask
 
+  // CLOCK STOP DURING A RING ACCESS
+  task automatic stop_clock();
+    clk_running = 1'b0;
+    clock_stop_from.push_back(core_edge_time);
+    clock_stop_to.push_back(OPEN_END);
+  endtask
+
+  // clk stops the given number of edges after byte 6 of a write has entered, and stays stopped
+  // through the whole window of a second write.
+  task automatic clock_stop_trial(int stop_edges);
+    int tag;
+    int late_tag;
+    realtime byte6;
+    logic [1:0] op;
+    logic [31:0] value;
+    logic [31:0] again;
+    reg_write(REG_INTERP_STEP, 32'h0000_0111);
+    tag = ring_post(OP_WRITE, 6'd0, REG_INTERP_STEP, 32'h0000_0222, 1'b0);
+    while (ring_started_tag[tag % TAGS] != tag) next_edge();
+    byte6 = ring_edge_time[(ring_started_cycle[tag % TAGS] - 1) % 64] + 7.0 * ring_period;
+    while (core_edge_time < byte6) next_edge();
+    wait_edges(stop_edges - 1);
+    stop_clock();
+    late_tag = ring_post(OP_WRITE, 6'd0, REG_INTERP_STEP, 32'h0000_0333, 1'b0);
+    ring_wait(tag);
+    ring_wait(late_tag);
+    repeat (20) ring_next();
+    clk_running = 1'b1;
+
+    wait_edges(200);
+    reg_read(REG_INTERP_STEP, value);
+    wait_edges(200);
+    reg_read(REG_INTERP_STEP, again);
+    op = ring_response_op[tag % TAGS];
+    if (verbose) $display("clock stop %0d edges after byte 6: op %0d, INTERP_STEP %h", stop_edges, op, value);
+    if (ring_response_op[late_tag % TAGS] !== OP_REFUSED) begin
+      fail($sformatf("write sent while clk was stopped answered with op %0d", ring_response_op[late_tag % TAGS]));
+    end
+    if (value !== 32'h0000_0111 && value !== 32'h0000_0222) begin
+      fail($sformatf("INTERP_STEP is %h after clk stopped %0d edges after byte 6", value, stop_edges));
+    end
+    if (op === OP_DONE && value !== 32'h0000_0222) fail("write answered with op 2 was not carried out");
+    if (again !== value) fail($sformatf("INTERP_STEP changed from %h to %h after clk ran again", value, again));
+
+    reg_write(REG_INTERP_STEP, 32'h0000_0400 + 32'(stop_edges));
+    reg_expect(REG_INTERP_STEP, 32'h0000_0400 + 32'(stop_edges));
+  endtask
+
+  // ROOT WRITES AT THE ADVANCING BOUNDARY
+  // Core reset, then INTERP_STEP 4096 with slots 0 and 1 loaded on both sides, so the position
+  // holds at (0, 4096) and the transmit side becomes active.
+  task automatic boundary_restart();
+    int first;
+    core_reset_pulse(8);
+    wait_edges(40);
+    reg_write(REG_INTERP_STEP, 32'd4096);
+    reg_write(REG_CONTROL, 32'd1);
+    reg_write(REG_DROP_LOADED, {24'b0, tx_start_mask, rx_start_mask});
+    wait_first_sweep(first);
+    wait_active(1'b1);
+  endtask
+
+  // Byte 6 of a root write to slot 2 enters offset edges before the next transmit sweep
+  // boundary, and boundary_lead ahead of a clk edge. To put it there, one low phase of ring_clk
+  // is stretched while the ring is idle. The write carries the root that the slot already
+  // holds, so the coefficients stay predictable whichever order is taken.
+  task automatic boundary_trial(bit transmit, int offset, output logic [1:0] op);
+    logic [11:0] addr = {transmit ? REG_TX_ROOTS : REG_RX_ROOTS, 2'd2, 6'd19};
+    logic [31:0] data = transmit ? drops_tx[2 * 64 + 19] : drops_rx[2 * 64 + 19];
+    longint  boundary_step;
+    realtime period;
+    realtime byte6;
+    realtime entered;
+    int      lead;
+    int      tag;
+    logic [31:0] position;
+    logic [31:0] errors;
+
+    boundary_step = longint'(current_sweep() + 1) * SWEEP_EDGES;
+    if (step_index > boundary_step - 1500) boundary_step += SWEEP_EDGES;
+    if (pwr_tx_active !== 1'b1) fail("transmit side not active before a root write at the boundary");
+    reg_expect(REG_POSITION, 32'h0000_1000);
+    reg_write(REG_ERROR, 32'h0000_000f);
+    reg_write(REG_DROP_LOADED, 32'h0000_0044);
+    if (step_index > boundary_step - offset - 140) fail("bench error: slot 2 marked loaded too late");
+    while (step_index < boundary_step - offset - 140) next_edge();
+
+    ring_next();
+    period = ring_edge_time[ring_cycle % 64] - ring_edge_time[(ring_cycle - 1) % 64];
+    byte6 = core_edge_time + real'(boundary_step - step_index - offset) * clk_period - boundary_lead;
+    lead = int'($floor((byte6 - ring_edge_time[ring_cycle % 64]) / period));
+    if (lead < 8) fail("bench error: too little time to place the root write");
+    ring_stretch = byte6 - ring_edge_time[ring_cycle % 64] - real'(lead) * period;
+    repeat (lead - 7) ring_next();
+    boundary_addr = addr;
+    boundary_byte6 = byte6;
+    tag = ring_post(OP_WRITE, 6'd0, addr, data, 1'b0);
+    boundary_tag = tag;
+    ring_wait(tag);
+    op = ring_response_op[tag % TAGS];
+    entered = ring_edge_time[(ring_started_cycle[tag % TAGS] + 6) % 64];
+    if (entered - byte6 > 0.01 || byte6 - entered > 0.01) begin
+      fail($sformatf("bench error: byte 6 of the root write entered at %0t, %0t was due", entered, byte6));
+    end
+
+    reg_read(REG_POSITION, position);
+    reg_read(REG_ERROR, errors);
+    if (verbose) $display("root write %h %0d edges before the boundary: op %0d, POSITION %h, ERROR %h", addr, offset, op,
+                          position, errors);
+    if (op === OP_DONE && (position !== 32'h0000_1000 || errors !== 32'h0000_0002)) begin
+      fail($sformatf("root write %h %0d edges before the boundary answered op 2, then POSITION %h ERROR %h", addr, offset,
+                     position, errors));
+    end else if (op === OP_REFUSED && (position !== 32'h0001_1000 || errors !== 32'h0000_0001)) begin
+      fail($sformatf("root write %h %0d edges before the boundary answered op 3, then POSITION %h ERROR %h", addr, offset,
+                     position, errors));
+    end
+  endtask
+
+  // A coarse pass finds an offset at which the write is refused, and a fine pass then tries
+  // every offset above it, so that one trial puts the access edge on the boundary itself.
+  task automatic boundary_writes(bit transmit);
+    int refused_at = -1;
+    int sweep;
+    logic [1:0] op;
+    boundary_restart();
+    for (int offset = 60; offset >= 0 && refused_at < 0; offset -= 6) begin
+      boundary_trial(transmit, offset, op);
+      if (op === OP_REFUSED) refused_at = offset;
+    end
+    if (refused_at < 0) begin
+      fail("no root write was refused at the boundary");
+      return;
+    end
+
+    boundary_restart();
+    for (int offset = refused_at + 5; offset > refused_at; offset--) begin
+      boundary_trial(transmit, offset, op);
+      if (op === OP_REFUSED) break;
+    end
+
+    sweep = current_sweep();
+    wait_checked(sweep + 2, TAPS - 1);
+    for (int tap = 0; tap < TAPS; tap++) expect_choice(sweep + 2, tap, -1, 0);
+  endtask
+
   // REGISTER RING
   localparam logic [11:0] UNMAPPED [5] = '{12'h009, 12'h00f, 12'h010, 12'h7ff, 12'ha00};
 
@@ -2248,6 +2466,9 @@ module scm_tb;
     void'(ring_post(OP_WRITE, 6'd0, REG_CONTROL, 32'd1, 1'b0, 6));
     void'(ring_post(OP_WRITE, 6'd0, REG_CONTROL, 32'd1, 1'b0, 8));
     reg_expect(REG_CONTROL, 32'd0);
+
+    // clk stopped during a write
+    for (int stop_edges = 10; stop_edges <= 40; stop_edges++) clock_stop_trial(stop_edges);
     reg_write(REG_INTERP_STEP, 32'(step_param));
 
     // traffic from slots 0 and 1
@@ -2291,9 +2512,29 @@ module scm_tb;
     end
     reg_expect(REG_POSITION, {14'b0, 2'd1, 3'b0, 13'd4096});
     reg_read(REG_STATUS, value);
+
+    // root writes to slot a + 2 at the boundary that advances the position
+    boundary_lead = 0.001 * real'(random_range(100, 700));
+    boundary_writes(1'b0);
+    boundary_writes(1'b1);
   endtask
 
   // RESETS
+  task automatic check_power_on();
+    logic [31:0] value;
+    reg_expect(REG_ID, ID_RELEASE);
+    reg_expect(REG_CONTROL, 32'd0);
+    reg_expect(REG_INTERP_STEP, 32'd0);
+    reg_expect(REG_DROP_LOADED, 32'd0);
+    reg_expect(REG_POSITION, 32'd0);
+    reg_expect(REG_ERROR, 32'd0);
+    held_expect(0, "power-on");
+    reg_read(REG_SWEEP_COUNT, value);
+    reg_read(REG_STATUS, value);
+    if (value[7:0] !== 8'd0 || value[12:11] !== 2'd0) fail($sformatf("STATUS is %h after power-on", value));
+    reg_write({REG_RX_ROOTS, 8'h00}, 32'h0000_0400);
+  endtask
+
   task automatic ring_transfer_trials();
     logic [31:0] value;
     for (int offset = 16; offset <= 64; offset++) begin
@@ -2379,6 +2620,7 @@ module scm_tb;
     logic [1:0] op;
     logic [31:0] value;
 
+    check_power_on();
     ring_transfer_trials();
     ring_reset_pulse(8);
     ring_first_frame();
@@ -2612,12 +2854,14 @@ module scm_tb;
 
   initial begin
     string period_text;
+    bit power_on;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", case_path)) case_path = "tests/cases";
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     verbose = $test$plusargs("verbose");
     case_path = {case_path, "/", test_name};
+    power_on = (test_name == "resets" || test_name == "power_on");
     if ($value$plusargs("period_ns=%s", period_text)) clk_period = period_text.atoreal();
     else clk_period = 0.941;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
@@ -2626,6 +2870,9 @@ module scm_tb;
     clk_high = real'(int'(clk_period * 500.0)) / 1000.0;
     ring_period = 5.0 + 0.001 * real'(random_range(0, 9));
     ring_phase = 0.001 * real'(random_range(0, 4999));
+    // The first resets run and the power-on test put the first ring_clk edge where the
+    // power-on race was found; the other resets runs keep a random phase.
+    if (test_name == "power_on" || (test_name == "resets" && seed == 1)) ring_phase = 4.5;
     if (verbose) $display("clock %0f high %0f ring %0f phase %0f", clk_period, clk_high, ring_period, ring_phase);
     for (int index = 0; index < 256; index++) ring_start_cycle[index] = -1;
     for (int index = 0; index < TAGS; index++) begin
@@ -2643,13 +2890,13 @@ module scm_tb;
       end
     end
     model_core_reset();
-    load_case();
+    if (test_name != "power_on") load_case();
     if (verbose) $display("case loaded");
 
     fork
       forever begin
         #(clk_period - clk_high);
-        clk = 1'b1;
+        if (clk_running) clk = 1'b1;
         #(clk_high);
         clk = 1'b0;
       end
@@ -2660,21 +2907,47 @@ module scm_tb;
           #(ring_period / 2.0);
           ring_clk = 1'b0;
           #(ring_period / 2.0);
+          if (ring_stretch > 0.0) begin
+            #(ring_stretch);
+            ring_stretch = 0.0;
+          end
         end
       end
       begin
-        #((test_name == "conflicts") ? 600000.0 : 300000.0);
+        case (test_name)
+          "conflicts": #600000.0;
+          "ring":      #1000000.0;
+          default:     #300000.0;
+        endcase
         $display("BENCH FAIL %s: watchdog", test_name);
         $finish;
       end
     join_none
 
-    repeat (12) @(posedge ring_clk);
-    #1.0;
-    ring_rst_n = 1'b1;
-    repeat (4) @(posedge clk);
-    #0.1;
-    rst_n = 1'b1;
+    // Both resets are low from time 0, before the first edge of either clock, and each ends at
+    // its minimum length. The core then leaves reset before the ring reset has reached the ring
+    // node, whose power-up state may hold a request.
+    if (power_on) begin
+      fork
+        begin
+          repeat (8) @(posedge clk);
+          #0.1;
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (8) @(posedge ring_clk);
+          #1.0;
+          ring_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      repeat (12) @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1'b1;
+      repeat (4) @(posedge clk);
+      #0.1;
+      rst_n = 1'b1;
+    end
     wait_edges(2);
     if (verbose) $display("reset released");
 
@@ -2687,6 +2960,7 @@ module scm_tb;
       "ring":         run_ring();
       "resets":       run_resets();
       "power":        run_power();
+      "power_on":     check_power_on();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();

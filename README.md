@@ -218,7 +218,8 @@ SRAM and clock gate.
 
     scripts/ci.sh
 
-This runs the model's tests, the four-state reset check, signoff's lock, design, bench,
+This runs the model's tests, the four-state reset check, both resets from 512 random power-up
+states (scripts/power_on.sh, also `make power-on`), signoff's lock, design, bench,
 coverage and mutant groups at both levels, the flow through placement and scan stitching,
 early sign-off on the placed databases and the floorplan check. `.ci/run` installs what it
 needs and calls it.
