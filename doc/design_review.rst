@@ -880,7 +880,10 @@ write cannot meet another ring access, since frames are 80 ns apart.
      - The clk side now refuses requests during the core reset too (scm_ring_bridge), so the
        node is idle for the first frame after the reset. The row gives the 8 ring_clk cycles
        after a clk restart in which later frames are refused.
-     - Not tested: the bench passes on the RTL before the fix as well
+     - Resets runs, long_reset_trial: a core reset of about 1 us with frames for this node
+       every 80 ns, then a write whose byte 0 enters -25 to +60 ns from the release. The
+       bridge before the fix refuses it at -25 to -15 ns and refuses the train's last read at
+       55 and 60 ns
    * - H3
      - A request that is still high when the core reset ends is refused with a response of
        its own, but its acknowledge, which has no reset, may already be high with the done

@@ -2605,6 +2605,65 @@ module scm_tb;
                           ring_response_data[tag % TAGS]);
   endtask
 
+  // Frames for this node arrive every RING_LATENCY ring cycles through a core reset of about
+  // 1,000 ns, and edge 2 is placed so that byte 0 of the INTERP_STEP write after them enters
+  // offset ns after it, or up to one clk period less. Down to -25 ns the write's byte 6 still
+  // enters after the release, and at the top offsets the last frame of the train has its whole
+  // window after the release too, so the model expects op 2 for both.
+  task automatic long_reset_trial(int offset);
+    localparam int TRAIN_FRAMES = 13;
+    logic [31:0] step_value = 32'h0000_0300 + 32'(offset);
+    int          train [$];
+    int          last_tag;
+    int          write_tag;
+    int          read_tag;
+    realtime     byte0;
+    realtime     release_time;
+    realtime     measured;
+
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    for (int index = 0; index < TRAIN_FRAMES; index++) begin
+      if (index % 2 == 0) train.push_back(ring_post(OP_READ, 6'd0, REG_ID, 32'd0, 1'b0));
+      else train.push_back(ring_post(OP_WRITE, 6'd0, REG_INTERP_STEP, 32'h0000_0200 + 32'(index), 1'b0));
+    end
+    write_tag = ring_post(OP_WRITE, 6'd0, REG_INTERP_STEP, step_value, 1'b0);
+    read_tag = ring_post(OP_READ, 6'd0, REG_INTERP_STEP, 32'd0, 1'b0);
+
+    // release
+    last_tag = train[TRAIN_FRAMES - 1];
+    while (ring_started_tag[last_tag % TAGS] != last_tag) next_edge();
+    byte0 = ring_edge_time[(ring_started_cycle[last_tag % TAGS] - 1) % 64] + real'(RING_LATENCY + 1) * ring_period;
+    if (core_edge_time + 3.0 * clk_period >= byte0 - real'(offset)) begin
+      fail("bench error: no time left to place the release");
+    end
+    while (core_edge_time + 3.0 * clk_period < byte0 - real'(offset)) next_edge();
+    #0.08;
+    rst_n = 1'b1;
+    wait_edge(2);
+    release_time = core_edge_time;
+
+    // frames after the release
+    ring_wait(write_tag);
+    ring_wait(read_tag);
+    measured = ring_edge_time[ring_started_cycle[write_tag % TAGS] % 64] - release_time;
+    if (verbose) $display("long core reset, byte 0 %0.2f ns after edge 2: write op %0d, read op %0d data %h", measured,
+                          ring_response_op[write_tag % TAGS], ring_response_op[read_tag % TAGS],
+                          ring_response_data[read_tag % TAGS]);
+    if (measured > real'(offset) + 0.01 || measured < real'(offset) - clk_period - 0.01) begin
+      fail($sformatf("bench error: byte 0 entered %0.2f ns after edge 2, %0d ns was due", measured, offset));
+    end
+    if (ring_response_op[write_tag % TAGS] !== OP_DONE) begin
+      fail($sformatf("INTERP_STEP write with byte 0 %0.2f ns after the core release answered op %0d", measured,
+                     ring_response_op[write_tag % TAGS]));
+    end
+    if (ring_response_op[read_tag % TAGS] !== OP_DONE || ring_response_data[read_tag % TAGS] !== step_value) begin
+      fail($sformatf("INTERP_STEP read after the core release answered op %0d with %h, expected op 2 with %h",
+                     ring_response_op[read_tag % TAGS], ring_response_data[read_tag % TAGS], step_value));
+    end
+  endtask
+
   task automatic expect_gain_every_edge(int edges, string after);
     repeat (edges) begin
       next_edge();
@@ -2624,6 +2683,9 @@ module scm_tb;
     ring_transfer_trials();
     ring_reset_pulse(8);
     ring_first_frame();
+
+    // long core resets ending inside a frame train
+    for (int offset = -25; offset <= 60; offset += 5) long_reset_trial(offset);
 
     // whole frames sent while the ring side is held in reset
     reg_write(REG_CONTROL, 32'd1);
