@@ -685,6 +685,54 @@ proc driver_offsets {} {
   return $found
 }
 
+# SLOW TREE NETS
+# A tree net that still gives a pin more than 10 ps under the SDC's clock path limit gets a
+# BUFx12 at the middle of its loads, which takes them over. SRAM taps and their delay chains
+# stay on the net, since they are balanced on their own. The nets are split before the late
+# branches are raised, so that a split branch that runs late is fed one level up, and again
+# after the SRAM taps are fed up. A level-4 H-tree buffer placed 40 um below its leaves, with
+# two SRAM taps fed up onto its net, gave its leaf buffers 104 ps.
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_count 0
+proc split_slow_nets {} {
+  set threshold [expr {[clock_path_limit] - 10.0}]
+  set slow {}
+  foreach net [sta::find_all_clk_nets] {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $threshold} {
+        lappend slow $net
+        break
+      }
+    }
+  }
+  foreach net $slow {
+    set moved {}
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {$inst in $::sram_gates || [string match clock_delay_* [$inst getName]]} continue
+      lappend moved [located $iterm]
+    }
+    if {[llength $moved] < 2} continue
+    set name clock_split_$::split_count
+    set buffer [odb::dbInst_create $::block $::split_master $name]
+    set split_net [odb::dbNet_create $::block ${name}_clock]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    foreach item $moved {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    place_at $buffer [middle $moved]
+    puts "cts: [$net getName] split, [llength $moved] loads behind $name"
+    incr ::split_count
+  }
+  estimate_parasitics -placement
+}
+
+split_slow_nets
+
 # LATE BRANCHES
 # Where a branch of the H-tree runs late as a whole (its registers more than 25 ps after the
 # mean), its highest late buffer is fed one level further up. Feeding each late leaf up
@@ -812,6 +860,9 @@ foreach gate $sram_gates {
     [[$pin getInst] getName] [sta::time_sta_ui $early] $raised $count]
 }
 estimate_parasitics -placement
+
+split_slow_nets
+puts "cts: $split_count slow tree nets split"
 
 set clock_means {}
 dict for {clock offsets} [driver_offsets] {
