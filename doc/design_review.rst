@@ -878,7 +878,7 @@ write cannot meet another ring access, since frames are 80 ns apart.
        after each reset.
      - medium
      - The clk side now refuses requests during the core reset too (scm_ring_bridge), so the
-       node is idle for the first frame after the reset. The row gives the 8 ring_clk cycles
+       node is idle for the first frame after the reset. The row gives the 10 ring_clk cycles
        after a clk restart in which later frames are refused.
      - Resets runs, long_reset_trial: a core reset of about 1 us with frames for this node
        every 80 ns, then a write whose byte 0 enters -25 to +60 ns from the release. The

@@ -510,7 +510,7 @@ Where requests meet
        the frame's window, delays the access to the first clk edges after clk runs again,
        where it can follow its op 3 response. Any other stop that lasts past the window
        refuses the access. The response is op 2 only if the access was carried out in time.
-       Until the core has answered the waiting request, up to 8 ring_clk cycles after clk
+       Until the core has answered the waiting request, up to 10 ring_clk cycles after clk
        runs again, later requests for this node are refused with op 3 and not carried out.
        clk must run during a ring reset (see "Resets")
    * - root write and a transmit sweep boundary at one edge

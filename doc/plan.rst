@@ -458,6 +458,13 @@ of 16 within 20 um, fed from the net ahead of the nearest last-level driver of t
 (one leaf a net), since the builder drove some of them straight from an H-tree buffer 50 um
 away (106 ps of slew). The stage fails if any register ends on another clock port than before the tree.
 
+Slow nets. A tree net that still gives a pin more than 75 ps at SS (10 ps under the SDC's
+clock path limit) gets a BUFx12 at the middle of its loads, which takes them over. SRAM taps
+and their delay chains stay on the net, because they are balanced on their own. The split runs
+before late branches are raised, so that a split branch that runs late is fed one level up, and
+again after the SRAM taps are fed up. An H-tree buffer placed 40 um below its leaves, with two
+SRAM taps fed up onto its net, otherwise gave its leaf buffers 104 ps.
+
 SRAMs. Each SRAM is clocked through the clock gate in its wrapper, and that gate is its tap.
 The gates are taken off the tree before it is built, raised to ICGx5 and placed just outside
 the macro's clock pin edge (about 3.5 um from the pin). After the tree each gate is fed from
@@ -475,9 +482,9 @@ and makes that net's registers later. A gate whose SRAM lands late is fed one le
 up, from the branch at that depth that passes nearest to the gate, until it is early, and an
 early one gets delay buffers ahead of its clock pin. After that, every last-level driver whose
 registers are early against their clock's mean at SS gets delay buffers (BUFx12, about 25 ps
-each) ahead of it. The highest buffer of
-any H-tree branch whose registers run more than 25 ps late as a whole. Late leaves are not
-moved one by one, since that loads the H-tree's nets and makes the rest later. The steps leave groups within
+each) ahead of it. Before both, the highest buffer of any H-tree branch whose registers run
+more than 25 ps late as a whole is fed one level further up. Late leaves are not moved one by
+one, since that loads the H-tree's nets and makes the rest later. The steps leave groups within
 about 12 ps of the aim. At the top, the partition's registers sit the partition's own
 insertion below its clk pin, which the abstract stage writes beside the timing views. The
 transmit clock gate is fed as far up the tree as needed for the partition's pin to lead the
