@@ -34,12 +34,13 @@ CTS_DB := 6_cts.odb
 GRT_DB := 7_grt.odb
 ROUTE_DB := 8_route.odb
 ECO_DB := 9_eco.odb
+VIAS_DB := 9_vias.odb
 FINAL_GDS := final.gds
 
 .PHONY: synth-scm_tx floorplan-scm_tx pdn-scm_tx place-scm_tx abstract-scm_tx
 .PHONY: synth-scm floorplan-scm pdn-scm bumps-scm place-scm
-.PHONY: cts-scm_tx route-scm_tx eco-scm_tx final-scm_tx signoff-scm_tx
-.PHONY: cts-scm route-scm eco-scm final-scm signoff-scm
+.PHONY: cts-scm_tx route-scm_tx eco-scm_tx vias-scm_tx final-scm_tx signoff-scm_tx
+.PHONY: cts-scm route-scm eco-scm vias-scm final-scm signoff-scm
 .PHONY: ci-flow early test model clean
 
 # STAGE RUNNER
@@ -143,7 +144,8 @@ scan-sim-final: final-scm final-scm_tx
 	TOP_NETLIST=build/scan/final/scm.v PARTITION_NETLIST=build/scan/final/scm_tx.v SCAN_SIM_DIR=build/scan/final scripts/scan_sim.sh
 
 # BACK END
-# Clock tree, global and detailed route, the ECO on the routed database, then fill and GDS.
+# Clock tree, global and detailed route, the ECO on the routed database, the pin-access via
+# repair, then fill and GDS.
 TX_SDC := constraints/scm_tx_tx_on.sdc constraints/scm_tx_views.sdc
 TOP_SDC := constraints/scm_tx_on.sdc
 
@@ -157,8 +159,11 @@ route-scm_tx: cts-scm_tx
 eco-scm_tx: route-scm_tx
 	$(call stage,scm_tx,eco,cat flow/eco.tcl flow/sessions.sh flow/platform.tcl $(TX_SDC) build/scm_tx/drt.hash,$(ECO_DB),flow/sessions.sh flow/eco.tcl)
 
-final-scm_tx: eco-scm_tx
-	$(call stage,scm_tx,final,cat flow/final.tcl flow/add_shapes.py flow/platform.tcl build/scm_tx/eco.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
+vias-scm_tx: eco-scm_tx
+	$(call stage,scm_tx,vias,cat flow/vias.tcl flow/platform.tcl build/scm_tx/eco.hash,$(VIAS_DB),$(OPENROAD) flow/vias.tcl)
+
+final-scm_tx: vias-scm_tx
+	$(call stage,scm_tx,final,cat flow/final.tcl flow/add_shapes.py flow/platform.tcl build/scm_tx/vias.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
 
 cts-scm: scan-scm
 	$(call stage,scm,cts,cat flow/cts.tcl flow/platform.tcl $(TOP_SDC) build/scm/scan.hash,$(CTS_DB),$(OPENROAD) flow/cts.tcl)
@@ -170,9 +175,12 @@ route-scm: cts-scm
 eco-scm: route-scm
 	$(call stage,scm,eco,cat flow/eco.tcl flow/sessions.sh flow/platform.tcl $(TOP_SDC) build/scm/drt.hash,$(ECO_DB),flow/sessions.sh flow/eco.tcl)
 
+vias-scm: eco-scm
+	$(call stage,scm,vias,cat flow/vias.tcl flow/platform.tcl build/scm/eco.hash,$(VIAS_DB),$(OPENROAD) flow/vias.tcl)
+
 # The top's GDS takes in the partition's.
-final-scm: eco-scm final-scm_tx
-	$(call stage,scm,final,cat flow/final.tcl flow/add_shapes.py flow/platform.tcl build/scm/eco.hash build/scm_tx/final.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
+final-scm: vias-scm final-scm_tx
+	$(call stage,scm,final,cat flow/final.tcl flow/add_shapes.py flow/platform.tcl build/scm/vias.hash build/scm_tx/final.hash,$(FINAL_GDS),$(OPENROAD) flow/final.tcl)
 
 # SIGN-OFF
 # The top's run needs a passing run of the partition under build/signoff (check levels).

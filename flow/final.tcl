@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD)/9_eco.odb
+set stage_input $::env(BUILD)/9_vias.odb
 source flow/platform.tcl
 
 set block [ord::get_db_block]
