@@ -368,6 +368,49 @@ the partition rectangle or over the L.
      - 0
      - 0 beyond stock
      - 53.6% placed, 56.4% final
+   * - W1
+     - d05530f (release 2.1's repairs, before the assertion fix)
+     - scm
+     - working run in this session's build folder; signoff groups logic, layout, decks and
+       timing passed (21 checks), function groups not run
+     - +9.5
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.5% placed, 56.2% final
+   * - C3
+     - fc046f8
+     - scm
+     - clean clone, make -j2 signoff: stopped at the top's clock tree, 7 clock pins over 85 ps
+       (104.3 ps at clkbuf_leaf_27_clk/A)
+     - -7.5 (tree stage)
+     - -
+     - +5.0 (FF)
+     - -
+     - -
+     - placed 53.8%
+   * - C4
+     - a6ff242
+     - scm_tx
+     - release 2.1: clean clone, make -j2 signoff --record; SIGNOFF PASS (see release21.rst)
+     - +5.8
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 2,835 um2 final; placed 3,763 um2
+   * - C4
+     - a6ff242, then bb143b5
+     - scm
+     - same call: SIGNOFF FAIL on drc alone (2 V1.S.2 markers); after the vias stage
+       (bb143b5) the same call in the same folder: SIGNOFF PASS, own checks PASS
+     - +5.0
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.8% placed, 56.8% final
 
 Clock trees, from scripts/tree_report.sh on the routed databases (mean and spread of all
 registers of the clock, at SS) and the hold buffers of each level:
@@ -435,6 +478,18 @@ registers of the clock, at SS) and the hold buffers of each level:
      - 42.6 ps / 30.6 ps
      - 805
      - at 833 ps, 105 delay buffers; ring_clk 126 ps, 23.5 ps
+   * - C4
+     - scm_tx
+     - 192 ps
+     - 24.9 ps
+     - 378
+     - as C2
+   * - C4
+     - scm
+     - 268 ps
+     - 45.4 ps
+     - 817
+     - 147 delay buffers, 2 slow tree nets split; signoff's figures
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
@@ -443,7 +498,7 @@ same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing scr
 figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
 function.rst (bench, coverage and mutants), fullpass-scm_tx.rst (F1 to F5), fullpass-scm.rst
-(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0, E1 and E2, the release 1.2 ECO), release20.rst (A0 and C2, the 1.2 GHz speed grade), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
+(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0, E1 and E2, the release 1.2 ECO), release20.rst (A0 and C2, the 1.2 GHz speed grade), release21.rst (W1, C3 and C4, the repairs of release 2.1), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
 at 72f9296 and F4 the run that wrote runs/signoff.csv.
 
 Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4, scm_tx_final.png

@@ -316,11 +316,49 @@ lost. The interface note did not say whether that edge may take a word. The rele
 it (seed 2 of the resets run), and the note now says that such a word is taken and lost
 ("Resets").
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 adds the ring, boundary, power-on and long-reset cases (runs/release21.rst) to
+the same twelve runs, which take about 6 s together. In run C4 at the top: lines 99.1%,
+branches 98.8%, 27 of 30 mutants over all modules and 16 of 20 in control logic. At the
+partition: lines 98.6%, branches 99.0%, 28 of 30 and 19 of 20. The RTL change moves the
+numbers of the draw. The survivors are logic that survived before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 2.1
+     - release 1.2 and 2.0
+     - reason
+   * - 21
+     - 21
+     - transmit clock gate enable stuck at 1
+   * - 22
+     - 22
+     - partition step valid for bypass taps
+   * - 25, 98
+     - 25, 97
+     - receive array's hold replay
+   * - 92
+     - 92
+     - transmit reset not asserted in RESET
+   * - 96
+     - 95
+     - interpolator build start
+   * - 103
+     - 103
+     - the transmit array's valid chain (pair_word_end stuck at 1)
+
+No mutant in the ring node or the ring bridge survives in this draw. The partition's survivors
+are 7, 23 and 106, as before.
+
 Weaknesses found
 ----------------
 
 - The transmit outputs p_valid, p_index and build_busy are clamped but read only by
   assertions at the top, so their logic is untested by mutants (survivor 110).
-- The bench checks at COLUMNS = 2 only.
+- The bench checks at COLUMNS = 2 only; at COLUMNS = 4 register_window_safe never opens a
+  register window (T = 128).
 - Verilator is two-state, so the bench does not see unknown values; scripts/xprop.sh runs a
   short four-state check in Icarus.

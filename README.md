@@ -5,18 +5,22 @@ taps of an emulated 8x8 MIMO link it forms the channel matrix H = R G T from the
 generator's gains G and interpolated transmit and receive roots T and R, and streams H to the
 convolution engine. The transmit side sits in its own switched supply, VDD_TX, and a bypass
 keeps coefficients flowing (H = R G) while that rail is off. The block is implemented in ASAP7
-at 1.2 GHz (833 ps, release 2.0) as two levels: the partition scm_tx and the top scm on an
+at 1.2 GHz (833 ps, from release 2.0) as two levels: the partition scm_tx and the top scm on an
 L-shaped outline. Releases 1.0 to 1.2 ran at 1.0625 GHz (941 ps).
 
-**Status: release 2.0 signed off (run C2, commit 5c80ee5).** Release 2.0 is the 1.2 GHz speed
-grade of release 1.2's function: clk at 833 ps in tx_on and tx_off at both levels, at SS with
-5% OCV, 28 ps of setup and 8 ps of hold uncertainty, hold also at FF, with every other target of
-release 1.2 kept. Release 1.2's patches are folded into rtl/ and model/, and both levels are
-built again from synthesis. Run C2 (runs/release20.rst) is one `make -j2 signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of 5c80ee5 with an empty build/ and the locked limits
-beside it. It gave SIGNOFF PASS at scm_tx and scm with every own check, and renewed
-runs/signoff.csv (record commit ce10260). `signoff run --release` then passed at both
-levels on C2's build.
+**Status: release 2.1 signed off (run C4, commit bb143b5).** Release 2.1 is release 2.0 with
+the repairs of the ring handshake, of a root write at the sweep boundary, of the power-on reset
+race and of the scan-output clamps in the UPF (section "Release 2.1" below), laid out again from
+synthesis at 833 ps. Run C4 (runs/release21.rst) began as one `make -j2 signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of a6ff242 with an empty build/ and the locked limits
+beside it. It gave SIGNOFF PASS at scm_tx and SIGNOFF FAIL at scm on drc alone (two V1.S.2
+markers). After the via repair stage (bb143b5) the same call in the same build folder reran only
+the new stage and the final stages, and gave SIGNOFF PASS at scm_tx and scm with every own check.
+It renewed runs/signoff.csv (record commit eae891d), and `signoff run --release` then passed
+at both levels on C4's build.
+
+Release 2.0 (the 1.2 GHz speed grade) is signed off by run C2 at commit 5c80ee5
+(runs/release20.rst), and its files are at 26380ee.
 
 Release 1.2 (the HELD_WORDS register at ring address 0x008 and revision 0x02 in ID, made as an
 ECO on release 1.1's routed top) is signed off by run E2 at commit 652483c (runs/release12.rst).
@@ -25,35 +29,63 @@ Its patches, its ECO stage (flow/function_eco.*) and its configuration scm_eco a
 `make signoff`, as run E2 did. Release 1.1 (run R2, commit 0f61af3) and release 1.0 (run R1,
 commit 22c8893) rebuild from their own commits (runs/release11.rst, runs/release.rst).
 
-![routed top, release 2.0](runs/scm_r20_final.png)
+![routed top, release 2.1](runs/scm_r21_final.png)
 
-The routed top (C2): the transmit partition scm_tx at the bottom left, the four gain banks
+The routed top (C4): the transmit partition scm_tx at the bottom left, the four gain banks
 above it, the receive root store, working copies and corner-turn buffer around the inner
 corner, and the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) | release 2.0 (C2, 5c80ee5) |
-|---|---|---|---|---|---|
-| core clock | 833 ps (1.2 GHz) from release 2.0, 941 ps (1.0625 GHz) before; 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) | +5.8 ps at SS (scm_tx), +1.9 ps (scm), at 833 ps |
-| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) | +3.2 ps (scm_tx), +4.3 ps (scm) |
-| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1), 83.3 mW at 1.2 GHz (release 2.0) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW | scm 70.1 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW |
-| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers | top 261 ps, 42.6 ps; partition 192 ps, 24.9 ps; 1,183 hold buffers |
-| clock skew at port registers | 5% of the period or 30 ps: 47 ps, 41.7 ps at 833 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps | scm_tx 11.8 ps; scm 20.4 ps (limit 41.7 ps) |
-| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps | scm_tx 19.6 ps; scm 21.2 ps |
-| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs; 56.3 ps at TT |
-| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top | no data net over 32 loads at either level (own check fanout) |
-| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 | 512 |
-| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 | 18 |
-| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% | 4.77% over both levels (scm 5.02%, scm_tx 4.44%) |
-| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final | 53.6% placed, 56.4% final |
-| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same | the same |
-| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% | scm_tx 0.265%; scm 1.02%; added 1.29% |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) |
-| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts |
-| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs |
-| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps | worst setup +1.9 ps, hold +2.0 ps |
-| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C2, one make signoff from an empty build/) |
+| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) | release 2.0 (C2, 5c80ee5) | release 2.1 (C4, bb143b5) |
+|---|---|---|---|---|---|---|
+| core clock | 833 ps (1.2 GHz) from release 2.0, 941 ps (1.0625 GHz) before; 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) | +5.8 ps at SS (scm_tx), +1.9 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +5.0 ps (scm), at 833 ps |
+| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) | +3.2 ps (scm_tx), +4.3 ps (scm) | +3.2 ps (scm_tx), +5.0 ps (scm) |
+| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1), 83.3 mW at 1.2 GHz (release 2.0) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW | scm 70.1 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 71.2 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW |
+| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers | top 261 ps, 42.6 ps; partition 192 ps, 24.9 ps; 1,183 hold buffers | top 268 ps, 45.4 ps; partition 192 ps, 24.9 ps; 1,195 hold buffers |
+| clock skew at port registers | 5% of the period or 30 ps: 47 ps, 41.7 ps at 833 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps | scm_tx 11.8 ps; scm 20.4 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 22.5 ps (limit 41.7 ps) |
+| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps | scm_tx 19.6 ps; scm 21.2 ps | scm_tx 19.6 ps; scm 20.5 ps |
+| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs; 56.3 ps at TT | 70.5 ps (tx_on SS), 9 of 9 runs; 51.1 ps at TT |
+| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 | 512 | 512 |
+| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 | 18 | 18 |
+| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% | 4.77% over both levels (scm 5.02%, scm_tx 4.44%) | 6.19% over both levels (scm 7.45%, scm_tx 4.44%) |
+| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final | 53.6% placed, 56.4% final | 53.8% placed, 56.8% final |
+| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same | the same | the same |
+| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% | scm_tx 0.265%; scm 1.02%; added 1.29% | scm_tx 0.265%; scm 0.93%; added 1.29% |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts |
+| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it |
+| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps | worst setup +1.9 ps, hold +2.0 ps | worst setup +5.0 ps, hold +3.2 ps |
+| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C4) |
+
+## Release 2.1
+
+Release 2.1 repairs three faults of the register ring and the interpolation, and the UPF's
+scan-output clamps, and is laid out again from synthesis at 833 ps (run record
+runs/release21.rst):
+
+- The ring handshake is four-phase in full. The ring node takes a frame for this node only while
+  the handshake is idle, and holds the request and its fields until the acknowledge.
+  request_open marks the frame's window, and the core side refuses a request whose window it
+  sees closed (doc/plan.rst, "Clocks"). Before, a write sent while clk was stopped could be
+  carried out with the fields of another frame once clk ran again.
+- A root write at a transmit sweep boundary is judged against the position, build slot and
+  started flags after it (scm_interp), so a write to slot a + 2 at the advancing boundary is
+  refused while the position advances. Before, it was accepted and the position advanced
+  anyway.
+- ring_rst_n also enters the clk domain, and the core side refuses ring requests while it is low
+  and during the core reset, so no request from the node's power-up state is carried out. At
+  power-up ring_rst_n must be low by the time rst_n rises, and clk must run during a ring reset
+  (doc/interface.rst, "Resets").
+- constraints/scm.upf gives the three scan-output clamps their own strategy on scan_mode, and the
+  own check clamps now holds every clamp's strategy to the enable that the netlist gives it.
+- The clock tree stage splits a tree net that leaves a pin over 75 ps at SS, and a new stage
+  (flow/vias.tcl) routes again any net whose V1 cut sits diagonally within 23 nm of a V1 cut
+  inside a pin, which the kit's deck forbids (V1.S.2) and the router does not know.
+- A review of the new handshake (doc/design_review.rst, "Release 2.1 review", H1 to H6), new
+  bench cases for each fault, written by an engineer who did not write the RTL, and
+  scripts/power_on.sh (512 random power-up states, in CI).
 
 ## Release 2.0
 
@@ -109,9 +141,9 @@ commit's runs/signoff.csv (runs/release.rst). Release 1.1 does the same at 0f61a
 
 `make handoff` gathers the views in build/handoff with a manifest of checksums, and `make
 handoff-check` reads them back and compares the top's Liberty views with the routed database
-(doc/handoff.rst). The views are release 2.0's, timed at 833 ps, and the check's results are in
-runs/release20.rst. Release 1.2's and release 1.1's are in runs/release12.rst and
-runs/release11.rst.
+(doc/handoff.rst). The views are release 2.1's, timed at 833 ps, and the check's results are in
+runs/release21.rst. Release 2.0's, 1.2's and 1.1's are in runs/release20.rst, runs/release12.rst
+and runs/release11.rst.
 
 | view | files |
 |---|---|
@@ -124,24 +156,50 @@ runs/release11.rst.
 
 ## Open
 
-- Utilization at placement is 53.6% of the L against the limit of 54%, 90 um2 of cell area to
-  spare. The placer's timing-driven resizer adds 3.4% of cell area at 833 ps, and any RTL
-  change that adds cells must show its placed figure first (doc/plan.rst, "Estimates").
+- Release 2.1 rests on two calls of `make -j2 signoff` in one build folder (C4: a6ff242 from an
+  empty build/, then bb143b5, which reran the vias and final stages), not on a single call at
+  bb143b5 from an empty build/. Every earlier stage's inputs are the same at both commits, so a
+  single call should give the same databases, but it has not been run.
+- A clock stop that begins in the last three clk cycles before a ring access's access edge
+  leaves the access to the first clk edges after clk runs again, after its op 3 response may
+  have left (doc/interface.rst, "Where requests meet"). This is inherent in a synchronized
+  handshake and is stated, not repaired. A ring reset while clk is stopped has no stated outcome,
+  and the interface asks for clk running during a ring reset. At power-up ring_rst_n must be low
+  by the time rst_n rises. Neither limit is tested (review H4, H5), nor are H6's orders.
+- The new bench cases have known gaps: a repeated write of the same value cannot show "at most
+  once"; the bench does not locate the three-cycle window; the boundary case uses one root at
+  a = 0 and assumes one change of outcome over its offsets; the long-reset case catches the old
+  bridge at -15 ns only 0.5 to 1 ns inside its edge (its 55 and 60 ns trials catch it
+  independently); and the power-on race shows in about 1.4% of random starts, so signoff's
+  gate-level runs rarely meet it and scripts/power_on.sh is the real check.
+- The bench cannot run at COLUMNS = 4: register_window_safe never opens a register window at
+  T = 128. With a local change the new ring cases pass there, and conflicts, both backpressure
+  runs, power and resets seeds 2 and 3 fail there as they did before.
+- Utilization at placement is 53.8% of the L against the limit of 54%, about 46 um2 of cell
+  area to spare (release 2.0: 53.6%). Any RTL change that adds cells must show its placed
+  figure first (doc/plan.rst, "Estimates").
+- A change to the RTL that synthesis removes (an assertion's flops) still changes ABC's
+  mapping (24,057 cells against 23,969), and with it placement and the tree. C3 met a slow
+  H-tree net and C4 three V1.S.2 pairs that the working run of the same function did not; the
+  clock tree stage and the vias stage now repair both classes. The router does not know V1.S.2
+  at all, and signoff's DRC reads 58 of the die's 289 windows; the kit's V1.S.2 rule run alone
+  on C4's whole top GDS found three pairs before the vias stage and none after it (a diagnosis
+  outside the repository, not a sign-off).
 - Scan stitching hangs the next flop's SI and its wire on every operand register's QN, which
   took the top's worst placed path from -2.7 to -120.3 ps (284 ps of slew on one QN) until the
   tree stage's repair mended it. The stitch order does not look at timing.
-- The top's worst setup path (+1.9 ps in flat timing) runs from a receive operand register
-  through fanout_buffer_8 and the ECO's new eco_fanout_buffer_0 (65 ps) into a Booth multiplier
-  whose carry-save tree is mostly LVT. Without the fanout cut the top had +9.4 ps (run A0).
-  The operand registers still launch about 35 ps after their capture registers at SS, and the
-  useful-skew lever was dropped (review S2), so this is the margin left for a faster grade.
+- Setup margins are small: +5.0 ps at the top and +5.8 ps in the partition (C4). In release 2.0
+  the top's worst path (+1.9 ps) ran from a receive operand register through two fanout
+  buffers into a Booth multiplier whose carry-save tree is mostly LVT; release 2.1's worst
+  paths were not classed again. The operand registers launch about 35 ps after their capture
+  registers at SS, and the useful-skew lever was dropped (review S2).
 - The partition's hold input reaches the root store's gate enable with -8.5 ps after global
   route; the routed partition met it (worst +5.8 ps), and flat timing gives the same path more
   than 60 ps (review S4). The budget of 40% of the period stays as it was.
-- Hold margins are small: +3.2 ps at FF inside the partition, and +1.9 ps in flat timing at the
-  ring_in_valid port in scan_shift at FF. Both meet the bar, and hold repair works to 5 ps.
-- The ECO stage's first round routes the whole design again on its guides (29,475 nets at the
-  top in release 2.0), as every first round of flow/eco.tcl does.
+- Hold margins are small: +3.2 ps at FF inside the partition and in flat timing (tx_on FF), and
+  +5.0 ps at the top. All meet the bar, and hold repair works to 5 ps.
+- The ECO stage's first round routes the whole design again on its guides (30,057 nets at the
+  top in release 2.1), as every first round of flow/eco.tcl does.
 - Four wrong designs pass the release 1.2 bench (runs/function.rst, "Release 1.2 bench"): a
   count one edge late or a clear that drops its own edge's count look, at the ports, like a
   ring access one edge away, which the interface allows; and at COLUMNS = 2 every hold edge
@@ -158,11 +216,10 @@ runs/release11.rst.
   higher up the tree.
 - Review finding P1: the tree stage reports the SRAM gates' enable slack but does not fail on
   it; sign-off judges it.
-- Mutant survivors: at the top 21, 22, 25, 92, 95, 97, 98 and 103, the same draw and survivors
-  as release 1.2's (runs/function.rst, "Release 1.2 bench"), and at the partition 7, 23 and 106,
-  each with its reason in runs/function.rst. The partition's 24 is caught by the partition
+- Mutant survivors: at the top 21, 22, 25, 92, 96, 98 and 103, the logic that survived in
+  release 2.0 under new numbers (runs/function.rst, "Release 2.1 bench"), and at the partition
+  7, 23 and 106, each with its reason in runs/function.rst. The partition's 24 is caught by the partition
   bench, which counts in ordinary runs but not at a release.
-- The bench checks at COLUMNS = 2 only.
 - Release 1.1's top views give the clk pin's max_clock_tree_path below its minimum, and its own
   views were not rewritten; handoff-check fails on such a view, and release 1.2's and 2.0's
   views write both register groups from the database.
@@ -199,7 +256,7 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 2.0 took about 20 minutes for the partition and 60 minutes for the top from floorplan on 8 cores; C2's `make -j2 signoff` of both levels from an empty build/ took 2 hours 28 minutes on 8 cores |
+| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 2.0 took about 20 minutes for the partition and 60 minutes for the top from floorplan on 8 cores; C2's `make -j2 signoff` of both levels from an empty build/ took 2 hours 28 minutes on 8 cores, and C4's 1 hour 48 minutes (to its DRC failure); the vias stage routes again the nets of pin-access vias that the kit's deck forbids (about 11 minutes at the top when it finds any) |
 | `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run of scm_tx and scm, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, in a run of its own |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
 | `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
