@@ -90,14 +90,19 @@ module scm_ring_bridge (
 
   // ACKNOWLEDGE
   // A taken request that is not carried out is refused with an acknowledge of its own, also
-  // during the core reset, so the node is free again for the first frame after it. The
-  // acknowledge and the response registers have no reset, so that a response that the ring
-  // side may be sampling stays stable through a core reset, and a refusal waits until the
-  // acknowledge is low.
+  // during the core reset, so the node is free again for the first frame after it. A response
+  // that meets the first edge of the core reset is not acknowledged, because the reset drops
+  // effects of the access that are still in flight (such as a root store write); the request
+  // is then refused during the reset. The acknowledge and the response registers have no
+  // reset, so that a response that the ring side may be sampling stays stable through a core
+  // reset, and a refusal waits until the acknowledge is low.
+  logic respond;
+
+  assign respond = response_valid && !rst;
   assign abort = request_level && taken && !acknowledge && !access_valid && !response_valid;
 
   always_ff @(posedge clk) begin
-    if (response_valid) begin
+    if (respond) begin
       acknowledge_done <= response_done;
       acknowledge_data <= response_data;
     end else if (abort) begin
@@ -106,7 +111,7 @@ module scm_ring_bridge (
   end
 
   always_ff @(posedge clk) begin
-    if (response_valid || abort) begin
+    if (respond || abort) begin
       acknowledge <= 1'b1;
     end else if (!request_level) begin
       acknowledge <= 1'b0;
