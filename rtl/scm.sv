@@ -468,7 +468,8 @@ module scm (
     .access_data      (access_data),
     .response_valid   (response_valid),
     .response_done    (response_done),
-    .response_data    (response_data)
+    .response_data    (response_data),
+    .store_due        (rx_store_write)
   );
 
   // SCAN

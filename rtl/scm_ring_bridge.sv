@@ -20,7 +20,8 @@ module scm_ring_bridge (
   output logic [31:0] access_data,
   input  logic        response_valid,
   input  logic        response_done,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+  input  logic        store_due            // receive root store write of this response
 );
 
   // REQUEST
@@ -90,15 +91,15 @@ module scm_ring_bridge (
 
   // ACKNOWLEDGE
   // A taken request that is not carried out is refused with an acknowledge of its own, also
-  // during the core reset, so the node is free again for the first frame after it. A response
-  // that meets the first edge of the core reset is not acknowledged, because the reset drops
-  // effects of the access that are still in flight (such as a root store write); the request
-  // is then refused during the reset. The acknowledge and the response registers have no
-  // reset, so that a response that the ring side may be sampling stays stable through a core
-  // reset, and a refusal waits until the acknowledge is low.
+  // during the core reset, so the node is free again for the first frame after it. The core
+  // reset drops a receive root store write that is still due, so a response that meets the
+  // reset's first edge with its store write due is not acknowledged, and the request is
+  // refused during the reset. The acknowledge and the response registers have no reset, so
+  // that a response that the ring side may be sampling stays stable through a core reset, and
+  // a refusal waits until the acknowledge is low.
   logic respond;
 
-  assign respond = response_valid && !rst;
+  assign respond = response_valid && !(rst && store_due);
   assign abort = request_level && taken && !acknowledge && !access_valid && !response_valid;
 
   always_ff @(posedge clk) begin
