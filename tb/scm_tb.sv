@@ -1,4 +1,69 @@
 `timescale 1ns/1ps
+// Coefficient arithmetic of the reference model, as a class, because a class is compiled once
+// where a function is copied into every caller. A class inside scm_tb would keep the bench
+// module from being flattened, and its build would take about a minute longer.
+class root_model;
+  logic [31:0] roots [0:1][0:255];           // receive, transmit
+  logic [63:0] gains [];
+
+  function int root_part(bit transmit, int slot, int root, bit imaginary);
+    logic [31:0] word = roots[transmit][slot * 64 + root];
+    logic signed [11:0] part = imaginary ? word[27:16] : word[11:0];
+    return int'(part);
+  endfunction
+
+  // working copy element, 14 fraction bits
+  function longint copy_part(bit transmit, logic [14:0] position, int root, bit imaginary);
+    int slot = int'(position[14:13]);
+    int weight = int'(position[12:0]);
+    return longint'((root_part(transmit, slot, root, imaginary) * (scm_pkg::WEIGHT_ONE - weight) +
+                     root_part(transmit, (slot + 1) % 4, root, imaginary) * weight + 128) >>> 8);
+  endfunction
+
+  function longint gain_part(int set, int tap, int row, int column, bit imaginary);
+    logic [63:0] word = gains[set * 1024 + tap * 32 + row * 4 + column / 2];
+    logic signed [15:0] part = word[32 * (column % 2) + (imaginary ? 16 : 0) +: 16];
+    return longint'(part);
+  endfunction
+
+  function longint array_output(longint accumulator);
+    longint value = (accumulator + 64'sd8192) >>> 14;
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  // element (row, column) of a tap matrix as {imaginary, real}
+  function logic [31:0] element(int set, int tap, int mode, logic [14:0] position, int row, int column);
+    longint real_sum = 0;
+    longint imaginary_sum = 0;
+    for (int inner = 0; inner < 8; inner++) begin
+      longint root_real = copy_part(1'b0, position, row * 8 + inner, 1'b0);
+      longint root_imaginary = copy_part(1'b0, position, row * 8 + inner, 1'b1);
+      longint product_real = 0;
+      longint product_imaginary = 0;
+      if (mode == 1) begin
+        product_real = gain_part(set, tap, inner, column, 1'b0);
+        product_imaginary = gain_part(set, tap, inner, column, 1'b1);
+      end else begin
+        for (int middle = 0; middle < 8; middle++) begin
+          longint gain_real = gain_part(set, tap, inner, middle, 1'b0);
+          longint gain_imaginary = gain_part(set, tap, inner, middle, 1'b1);
+          longint transmit_real = copy_part(1'b1, position, middle * 8 + column, 1'b0);
+          longint transmit_imaginary = copy_part(1'b1, position, middle * 8 + column, 1'b1);
+          product_real += gain_real * transmit_real - gain_imaginary * transmit_imaginary;
+          product_imaginary += gain_real * transmit_imaginary + gain_imaginary * transmit_real;
+        end
+        product_real = array_output(product_real);
+        product_imaginary = array_output(product_imaginary);
+      end
+      real_sum += root_real * product_real - root_imaginary * product_imaginary;
+      imaginary_sum += root_real * product_imaginary + root_imaginary * product_real;
+    end
+    return {16'(array_output(imaginary_sum)), 16'(array_output(real_sum))};
+  endfunction
+endclass
+
 module scm_tb;
 
   import scm_pkg::*;
@@ -835,9 +900,55 @@ module scm_tb;
     end
   endfunction
 
+  // ROOT STORE MODEL
+  // Once a case writes roots of its own, coefficients are computed from the roots that the
+  // stores should hold, with the arithmetic of the reference model (root_model).
+  root_model   model = new();
+  bit          roots_changed = 1'b0;
+  bit          root_probe = 1'b0;              // words kept for the root trials, checked once resolved
+  int          root_trial_tag = -1;
+  logic [63:0] probe_words [0:TAPS-1][0:WORDS-1];
+  bit          probe_filled [0:TAPS-1][0:WORDS-1];
+  tap_entry_t  probe_entry [0:TAPS-1];
+
+  function automatic logic [31:0] model_element(tap_entry_t entry, int row, int column);
+    return model.element(entry.gains, entry.tap, entry.mode, positions[entry.position], row, column);
+  endfunction
+
+  function automatic logic [63:0] model_word(tap_entry_t entry, int word);
+    return {model_element(entry, word / 4, 2 * (word % 4) + 1), model_element(entry, word / 4, 2 * (word % 4))};
+  endfunction
+
+  // The model must give the case's own words from the case's roots before it stands in for them.
+  function automatic void root_model_start();
+    tap_entry_t entry;
+    model.gains = new[GAIN_DEPTH];
+    for (int index = 0; index < GAIN_DEPTH; index++) model.gains[index] = gain_sets[index];
+    for (int index = 0; index < 256; index++) begin
+      model.roots[0][index] = drops_rx[index];
+      model.roots[1][index] = drops_tx[index];
+    end
+    for (int line = 0; line < position_count * gain_set_count * 2 * 1024; line++) begin
+      entry.position = line / (gain_set_count * 2048);
+      entry.gains = (line / 2048) % gain_set_count;
+      entry.mode = (line / 1024) % 2;
+      entry.tap = (line / 32) % TAPS;
+      if (model_word(entry, line % 32) !== expect_words[line]) begin
+        fail($sformatf("bench error: root model gives %h for word %0d of tap %0d mode %0d, the case %h",
+                       model_word(entry, line % 32), line % 32, entry.tap, entry.mode, expect_words[line]));
+        return;
+      end
+    end
+  endfunction
+
   // COEFFICIENT CHECKS
   function automatic int expect_line(tap_entry_t entry, int word);
     return ((entry.position * gain_set_count + entry.gains) * 2 + entry.mode) * 1024 + entry.tap * 32 + word;
+  endfunction
+
+  function automatic logic [63:0] expected_word(tap_entry_t entry, int word);
+    if (roots_changed) return model_word(entry, word);
+    return expect_words[expect_line(entry, word)];
   endfunction
 
   function automatic void take_coefficient();
@@ -858,9 +969,15 @@ module scm_tb;
                      entry.unknown));
       return;
     end
-    if (!entry.tainted && coef_data !== expect_words[expect_line(entry, coef_word)]) begin
+    if (root_probe) begin
+      if (!entry.tainted) begin
+        probe_words[entry.tap][coef_word] = coef_data;
+        probe_filled[entry.tap][coef_word] = 1'b1;
+        probe_entry[entry.tap] = entry;
+      end
+    end else if (!entry.tainted && coef_data !== expected_word(entry, coef_word)) begin
       fail($sformatf("tap %0d sweep %0d word %0d is %h, expected %h (position %0d gains %0d mode %0d)",
-                     entry.tap, entry.sweep, coef_word, coef_data, expect_words[expect_line(entry, coef_word)],
+                     entry.tap, entry.sweep, coef_word, coef_data, expected_word(entry, coef_word),
                      entry.position, entry.gains, entry.mode));
       return;
     end
@@ -1347,6 +1464,8 @@ module scm_tb;
       alternate_data[addr[2:0]] = access_wdata[slot];
     end else if (addr == HELD_WORDS_ADDRESS) begin
       held_base_high = held_total;
+    end else if (tag == root_trial_tag) begin
+      // read back through the coefficients
     end else begin
       fail($sformatf("bench error: write to %h may or may not have been done", addr));
     end
@@ -2671,6 +2790,171 @@ module scm_tb;
     end
   endtask
 
+  // ROOT WRITES MET BY A CORE RESET
+  // Trial t writes one root of slot 0 while the side is not started, and the synchronized core
+  // reset first takes hold t - 12 edges after the write's access edge. The trials of a batch are
+  // read back together through the coefficients after one restart, two to a line of the matrix
+  // (a receive root row, a transmit root column), because each restart takes two sweeps.
+  localparam int ROOT_TRIALS = 25;
+  localparam int ROOT_BATCH = 16;
+  localparam int REQUEST_RING_EDGES = 9;       // byte 0 entering to the request rising
+  localparam int REQUEST_TO_ACCESS = 5;        // first clk edge that samples the request to the access edge
+  localparam int PLAN_EDGES = 100;             // clk edges from placing a trial to its request
+
+  logic [11:0] trial_address [0:ROOT_TRIALS-1];
+  logic [31:0] trial_old [0:ROOT_TRIALS-1];
+  logic [31:0] trial_new [0:ROOT_TRIALS-1];
+  int          trial_tag [0:ROOT_TRIALS-1];
+  int          trial_seen [0:ROOT_TRIALS-1];  // 0 old root, 1 new root, 2 neither, 3 not told apart
+
+  function automatic int trial_line(int trial);
+    return (trial % ROOT_BATCH) % 8;
+  endfunction
+
+  function automatic logic [11:0] trial_root_address(bit transmit, int trial);
+    logic [2:0] line = 3'(trial_line(trial));
+    logic [2:0] other = ((trial % ROOT_BATCH) < 8) ? 3'd3 : 3'd4;
+    if (transmit) return {REG_TX_ROOTS, 2'd0, other, line};
+    return {REG_RX_ROOTS, 2'd0, line, other};
+  endfunction
+
+  // The ring node takes a frame at ring edge k + 8 for byte 0 at k and raises the request at
+  // k + 9. That edge is put a random lead ahead of a clk edge, so the access edge is five clk
+  // edges after it: two synchronizer stages, then the third edge with the request level high.
+  task automatic root_reset_trial(bit transmit, int trial);
+    int          reset_edge = trial - ROOT_TRIALS / 2;
+    logic [11:0] address = trial_root_address(transmit, trial);
+    realtime     period;
+    realtime     lead_time;
+    realtime     request_time;
+    realtime     raised;
+    longint      access_cycle;
+    int          lead;
+    int          tag;
+
+    trial_address[trial] = address;
+    trial_old[trial] = model.roots[transmit][address[7:0]];
+    trial_new[trial] = trial_old[trial] ^ 32'h0400_0400;  // 1.0 away in both parts
+
+    ring_next();
+    period = ring_edge_time[ring_cycle % 64] - ring_edge_time[(ring_cycle - 1) % 64];
+    lead_time = 0.001 * real'(random_range(100, 700));
+    request_time = core_edge_time + real'(PLAN_EDGES) * clk_period - lead_time;
+    access_cycle = cycle + PLAN_EDGES + REQUEST_TO_ACCESS;
+    lead = int'($floor((request_time - ring_edge_time[ring_cycle % 64]) / period));
+    if (lead < REQUEST_RING_EDGES + 1) fail("bench error: too little time to place the root write");
+    ring_stretch = request_time - ring_edge_time[ring_cycle % 64] - real'(lead) * period;
+    repeat (lead - REQUEST_RING_EDGES - 1) ring_next();
+    tag = ring_post(OP_WRITE, 6'd0, address, trial_new[trial], 1'b0);
+    trial_tag[trial] = tag;
+    root_trial_tag = tag;
+
+    while (cycle < access_cycle + reset_edge - 4) next_edge();
+    core_reset_pulse(8);
+    ring_wait(tag);
+    root_trial_tag = -1;
+    raised = ring_edge_time[(ring_started_cycle[tag % TAGS] + REQUEST_RING_EDGES) % 64];
+    if (raised - request_time > 0.01 || request_time - raised > 0.01) begin
+      fail($sformatf("bench error: the request of root write %h rose at %0t, %0t was due", address, raised,
+                     request_time));
+    end
+  endtask
+
+  // Every kept word of the line matches the model.
+  function automatic bit line_matches(bit transmit, int line);
+    int compared = 0;
+    for (int element = 0; element < TAPS * 64; element++) begin
+      int tap = element / 64;
+      int row = (element / 8) % 8;
+      int column = element % 8;
+      int word = row * 4 + column / 2;
+      if (probe_filled[tap][word] && (transmit ? column : row) == line) begin
+        if (model_element(probe_entry[tap], row, column) !== probe_words[tap][word][32 * (column % 2) +: 32]) return 1'b0;
+        compared++;
+      end
+    end
+    return compared > 0;
+  endfunction
+
+  // Exactly one choice of old and new roots for the trials of a line must give its words.
+  function automatic void resolve_root_trials(bit transmit, int first, int last);
+    for (int line = 0; line < 8; line++) begin
+      int members [$];
+      int found = 0;
+      int fits = 0;
+      for (int trial = first; trial <= last; trial++) if (trial_line(trial) == line) members.push_back(trial);
+      for (int choice = 0; choice < (1 << members.size()); choice++) begin
+        foreach (members[index]) begin
+          int trial = members[index];
+          model.roots[transmit][trial_address[trial][7:0]] = choice[index] ? trial_new[trial] : trial_old[trial];
+        end
+        if (line_matches(transmit, line)) begin
+          found = choice;
+          fits++;
+        end
+      end
+      foreach (members[index]) begin
+        int trial = members[index];
+        trial_seen[trial] = (fits == 0) ? 2 : (fits > 1) ? 3 : int'(found[index]);
+        model.roots[transmit][trial_address[trial][7:0]] = (trial_seen[trial] == 1) ? trial_new[trial] : trial_old[trial];
+      end
+    end
+  endfunction
+
+  function automatic string reset_edge_text(int trial);
+    int reset_edge = trial - ROOT_TRIALS / 2;
+    return $sformatf("%s%0d", (reset_edge < 0) ? "-" : "+", (reset_edge < 0) ? -reset_edge : reset_edge);
+  endfunction
+
+  function automatic void judge_root_trials(bit transmit, int first, int last);
+    string seen_name [4] = '{"old", "new", "neither", "unclear"};
+    string side = "receive";
+    if (transmit) side = "transmit";
+    for (int trial = first; trial <= last; trial++) begin
+      logic [1:0] op = ring_response_op[trial_tag[trial] % TAGS];
+      $display("%s root %h, core reset from access edge %s: op %0d, %s root", side, trial_address[trial],
+               reset_edge_text(trial), op, seen_name[trial_seen[trial]]);
+    end
+    for (int trial = first; trial <= last; trial++) begin
+      logic [1:0] op = ring_response_op[trial_tag[trial] % TAGS];
+      if (trial_seen[trial] == 3) begin
+        fail($sformatf("bench error: the coefficients do not tell root write %h apart", trial_address[trial]));
+      end else if (!(op === OP_DONE && trial_seen[trial] == 1) && !(op === OP_REFUSED && trial_seen[trial] == 0)) begin
+        fail($sformatf("root write %h with the core reset from access edge %s answered op %0d, %s root in the store",
+                       trial_address[trial], reset_edge_text(trial), op, seen_name[trial_seen[trial]]));
+      end
+    end
+    for (int line = 0; line < TAPS * WORDS; line++) begin
+      int tap = line / WORDS;
+      int word = line % WORDS;
+      if (probe_filled[tap][word] && probe_words[tap][word] !== model_word(probe_entry[tap], word)) begin
+        fail($sformatf("tap %0d word %0d is %h after the root writes, expected %h", tap, word, probe_words[tap][word],
+                       model_word(probe_entry[tap], word)));
+      end
+      probe_filled[tap][word] = 1'b0;
+    end
+  endfunction
+
+  // A core reset first stops the side, so that slot 0 takes writes. Taps 0 to 3 of the first
+  // sweep after the restart read the batch back.
+  task automatic root_reset_sweep(bit transmit);
+    int first;
+    for (int start = 0; start < ROOT_TRIALS; start += ROOT_BATCH) begin
+      int last = (start + ROOT_BATCH > ROOT_TRIALS) ? ROOT_TRIALS - 1 : start + ROOT_BATCH - 1;
+      core_reset_pulse(8);
+      wait_edges(40);
+      root_probe = 1'b1;
+      for (int trial = start; trial <= last; trial++) root_reset_trial(transmit, trial);
+      restart_traffic(1'b1);
+      wait_first_sweep(first);
+      wait_checked(first, 3);
+      root_probe = 1'b0;
+      roots_changed = 1'b1;
+      resolve_root_trials(transmit, start, last);
+      judge_root_trials(transmit, start, last);
+    end
+  endtask
+
   task automatic run_resets();
     int first;
     int tag;
@@ -2792,6 +3076,11 @@ module scm_tb;
     wait_first_sweep(first);
     reg_expect(REG_CONTROL, 32'd1);
     wait_checked(first, TAPS - 1);
+
+    // root writes met by a core reset
+    root_model_start();
+    root_reset_sweep(1'b0);
+    root_reset_sweep(1'b1);
   endtask
 
   // POWER HANDSHAKE
