@@ -415,8 +415,12 @@ for the whole of it:
   deadline, and op 3 otherwise.
 
 The clk side also refuses requests during the core reset, so the node is free for the first
-frame after it. A request taken before a core reset and not yet acknowledged is refused, because
-it may already have been carried out. The acknowledge and the response registers have no reset,
+frame after it. A request taken before a core reset that has no response at the edge at which
+the synchronized reset takes hold is refused, because it may already have been carried out. A
+response that is ready at that edge is acknowledged, unless its access is a receive root write:
+the reset clears the store write that is still due for it, so that request is refused and the
+root keeps its old value. A transmit root write at that edge lands, because the transmit side is
+reset one edge later, and is answered op 2. The acknowledge and the response registers have no reset,
 and a refusal waits until the acknowledge is low, so a response that the ring side may be
 sampling stays stable through a core reset. The clk side refuses requests while the
 synchronized ring_rst_n is low, and at power-up ring_rst_n must be low before rst_n rises, so
