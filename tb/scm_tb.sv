@@ -257,6 +257,9 @@ module scm_tb;
   realtime core_edge_time = 0.0;
   realtime clock_stop_from [$];                // last clk edge before each stop
   realtime clock_stop_to [$];                  // first clk edge after it
+  int      clock_stop_read_tag = -1;           // read answered while clk is stopped
+  int      clock_stop_read_edges = 0;
+  logic [31:0] clock_stop_read_value = '0;
 
   function automatic void fail(string message);
     if (finished) return;
@@ -1610,12 +1613,23 @@ module scm_tb;
     end
   endfunction
 
+  // READ DURING A CLOCK STOP
+  function automatic void clock_stop_read_check(logic [1:0] op, logic [31:0] data);
+    if (verbose) $display("clock stop %0d edges after byte 6 of a read: op %0d, data %h", clock_stop_read_edges, op,
+                          data);
+    if (!(op === OP_DONE && data === clock_stop_read_value) && !(op === OP_REFUSED && data === 32'b0)) begin
+      fail($sformatf("read with clk stopped %0d edges after byte 6: op %0d, data %h, expected op 2 with %h or op 3 with 0",
+                     clock_stop_read_edges, op, data, clock_stop_read_value));
+    end
+  endfunction
+
   function automatic void finish_response(int tag);
     int slot = tag % TAGS;
     logic [1:0] op = out_collect[slot][0][7:6];
     logic [11:0] addr = access_addr[slot];
     logic [31:0] data = {out_collect[slot][3], out_collect[slot][4], out_collect[slot][5], out_collect[slot][6]};
     bit matched = 1'b0;
+    if (tag == clock_stop_read_tag) clock_stop_read_check(op, data);
     if (access_op[slot] == OP_WRITE) begin
       if (data !== access_wdata[slot]) fail($sformatf("write response to %h carries %h, expected %h", addr, data,
                                                       access_wdata[slot]));
@@ -2414,6 +2428,31 @@ module scm_tb;
     reg_expect(REG_INTERP_STEP, 32'h0000_0400 + 32'(stop_edges));
   endtask
 
+  // clk stops the given number of edges after byte 6 of a read and stays stopped until the
+  // response has left. The write just before it leaves zero in the core's response register,
+  // so a response taken before its data is loaded reads zero instead of the register value.
+  task automatic clock_stop_read_trial(int stop_edges);
+    logic [31:0] value = 32'h0000_0500 + 32'(stop_edges);
+    realtime byte6;
+    int tag;
+    reg_write(REG_INTERP_STEP, value);
+    tag = ring_post(OP_READ, 6'd0, REG_INTERP_STEP, 32'b0, 1'b0);
+    clock_stop_read_tag = tag;
+    clock_stop_read_edges = stop_edges;
+    clock_stop_read_value = value;
+    while (ring_started_tag[tag % TAGS] != tag) next_edge();
+    byte6 = ring_edge_time[(ring_started_cycle[tag % TAGS] - 1) % 64] + 7.0 * ring_period;
+    while (core_edge_time < byte6) next_edge();
+    wait_edges(stop_edges - 1);
+    stop_clock();
+    ring_wait(tag);
+    clk_running = 1'b1;
+    clock_stop_read_tag = -1;
+
+    // a delayed access is answered within 10 ring_clk cycles
+    wait_edges(100);
+  endtask
+
   // ROOT WRITES AT THE ADVANCING BOUNDARY
   // Core reset, then INTERP_STEP 4096 with slots 0 and 1 loaded on both sides, so the position
   // holds at (0, 4096) and the transmit side becomes active.
@@ -2588,6 +2627,9 @@ module scm_tb;
 
     // clk stopped during a write
     for (int stop_edges = 10; stop_edges <= 40; stop_edges++) clock_stop_trial(stop_edges);
+
+    // clk stopped during a read
+    for (int stop_edges = 10; stop_edges <= 40; stop_edges++) clock_stop_read_trial(stop_edges);
     reg_write(REG_INTERP_STEP, 32'(step_param));
 
     // traffic from slots 0 and 1
