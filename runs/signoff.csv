@@ -2,21 +2,21 @@ name,figure,value
 scm,bench_columns,2
 scm,bench_tap_latency_cycles,530
 scm,bench_tap_period_cycles,256
-scm,cell_area_um2,4350.28
+scm,cell_area_um2,4232.02
 scm,core_area_um2,26507.1
 scm,die_area_um2,27225
 scm,excepted_endpoints,432
 scm,exceptions,22
-scm,hold_slack_ns,0.005016
+scm,hold_slack_ns,0.004341
 scm,max_delays_ns,5.833
 scm,period_ns,0.833
-scm,power_mw,71.206
-scm,setup_slack_ns,0.005022
-scm,synth_cells,24057
+scm,power_mw,69.551
+scm,setup_slack_ns,0.001679
+scm,synth_cells,23915
 scm,tap_latency_over_two_periods,18
 scm,tap_period_times_columns,512
-scm,timed_endpoints,25960
-scm,wire_length_um,182450
+scm,timed_endpoints,25783
+scm,wire_length_um,168553
 scm_eco,bench_columns,2
 scm_eco,bench_tap_latency_cycles,530
 scm_eco,bench_tap_period_cycles,256
