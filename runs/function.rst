@@ -353,6 +353,21 @@ numbers of the draw. The survivors are logic that survived before:
 No mutant in the ring node or the ring bridge survives in this draw. The partition's survivors
 are 7, 23 and 106, as before.
 
+Release 2.2 bench
+-----------------
+
+Release 2.2 adds the root-write sweep across a core reset (root_reset_sweep, in the resets
+runs) and the ring read with a clock stop (clock_stop_read_trial, in the ring runs), see
+runs/release22.rst. The twelve runs still take about 25 s with their build. In run D2 at the
+top: lines 99.1%, branches 98.8%, 27 of 30 mutants over all modules and 16 of 20 in control
+logic. The partition is unchanged (98.6%, 99.0%; 28 of 30 and 19 of 20).
+
+The new RTL moved the draw. On 3783035's RTL with the bench of 64e9481, mutant 100 survived:
+the bridge's response data register loaded when the response is not taken, which shows at the
+ports only when clk stops on the acknowledge's edge. clock_stop_read_trial catches it at a stop
+25 edges after byte 6. The other survivors are the logic that survived before (the table
+above), with 103 now numbered 104.
+
 Weaknesses found
 ----------------
 

@@ -8,16 +8,17 @@ keeps coefficients flowing (H = R G) while that rail is off. The block is implem
 at 1.2 GHz (833 ps, from release 2.0) as two levels: the partition scm_tx and the top scm on an
 L-shaped outline. Releases 1.0 to 1.2 ran at 1.0625 GHz (941 ps).
 
-**Status: release 2.1 signed off (run C4, commit bb143b5).** Release 2.1 is release 2.0 with
-the repairs of the ring handshake, of a root write at the sweep boundary, of the power-on reset
-race and of the scan-output clamps in the UPF (section "Release 2.1" below), laid out again from
-synthesis at 833 ps. Run C4 (runs/release21.rst) began as one `make -j2 signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of a6ff242 with an empty build/ and the locked limits
-beside it. It gave SIGNOFF PASS at scm_tx and SIGNOFF FAIL at scm on drc alone (two V1.S.2
-markers). After the via repair stage (bb143b5) the same call in the same build folder reran only
-the new stage and the final stages, and gave SIGNOFF PASS at scm_tx and scm with every own check.
-It renewed runs/signoff.csv (record commit eae891d), and `signoff run --release` then passed
-at both levels on C4's build.
+**Status: release 2.2 signed off (run D2, commit f7c2979).** Release 2.2 is release 2.1 with
+one repair in the ring bridge, for a receive root write met by a core reset (section "Release
+2.2" below), laid out again from synthesis at 833 ps.
+Run D2 (runs/release22.rst) is one `make -j2 signoff CPUS=8-14 SIGNOFF_FLAGS=--record` in a
+fresh clone of f7c2979 with an empty build/ and the locked limits beside it. It gave SIGNOFF
+PASS at scm_tx and scm with every own check, and renewed runs/signoff.csv (record commit
+e116727). `signoff run --release` then passed at both levels on D2's build.
+
+Release 2.1 (run C4, commit bb143b5, runs/release21.rst) rests on two calls in one build
+folder, a6ff242 from an empty build/ and then bb143b5, which reran the vias and final stages.
+Its files are at 3e1fc3e.
 
 Release 2.0 (the 1.2 GHz speed grade) is signed off by run C2 at commit 5c80ee5
 (runs/release20.rst), and its files are at 26380ee.
@@ -29,35 +30,51 @@ Its patches, its ECO stage (flow/function_eco.*) and its configuration scm_eco a
 `make signoff`, as run E2 did. Release 1.1 (run R2, commit 0f61af3) and release 1.0 (run R1,
 commit 22c8893) rebuild from their own commits (runs/release11.rst, runs/release.rst).
 
-![routed top, release 2.1](runs/scm_r21_final.png)
+![routed top, release 2.2](runs/scm_r22_final.png)
 
-The routed top (C4): the transmit partition scm_tx at the bottom left, the four gain banks
+The routed top (D2): the transmit partition scm_tx at the bottom left, the four gain banks
 above it, the receive root store, working copies and corner-turn buffer around the inner
 corner, and the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) | release 2.0 (C2, 5c80ee5) | release 2.1 (C4, bb143b5) |
-|---|---|---|---|---|---|---|
-| core clock | 833 ps (1.2 GHz) from release 2.0, 941 ps (1.0625 GHz) before; 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) | +5.8 ps at SS (scm_tx), +1.9 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +5.0 ps (scm), at 833 ps |
-| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) | +3.2 ps (scm_tx), +4.3 ps (scm) | +3.2 ps (scm_tx), +5.0 ps (scm) |
-| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1), 83.3 mW at 1.2 GHz (release 2.0) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW | scm 70.1 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 71.2 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW |
-| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers | top 261 ps, 42.6 ps; partition 192 ps, 24.9 ps; 1,183 hold buffers | top 268 ps, 45.4 ps; partition 192 ps, 24.9 ps; 1,195 hold buffers |
-| clock skew at port registers | 5% of the period or 30 ps: 47 ps, 41.7 ps at 833 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps | scm_tx 11.8 ps; scm 20.4 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 22.5 ps (limit 41.7 ps) |
-| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps | scm_tx 19.6 ps; scm 21.2 ps | scm_tx 19.6 ps; scm 20.5 ps |
-| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs; 56.3 ps at TT | 70.5 ps (tx_on SS), 9 of 9 runs; 51.1 ps at TT |
-| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) |
-| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 | 512 | 512 |
-| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 | 18 | 18 |
-| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% | 4.77% over both levels (scm 5.02%, scm_tx 4.44%) | 6.19% over both levels (scm 7.45%, scm_tx 4.44%) |
-| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final | 53.6% placed, 56.4% final | 53.8% placed, 56.8% final |
-| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same | the same | the same |
-| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% | scm_tx 0.265%; scm 1.02%; added 1.29% | scm_tx 0.265%; scm 0.93%; added 1.29% |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) |
-| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts |
-| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it |
-| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps | worst setup +1.9 ps, hold +2.0 ps | worst setup +5.0 ps, hold +3.2 ps |
-| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C4) |
+| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) | release 2.0 (C2, 5c80ee5) | release 2.1 (C4, bb143b5) | release 2.2 (D2, f7c2979) |
+|---|---|---|---|---|---|---|---|
+| core clock | 833 ps (1.2 GHz) from release 2.0, 941 ps (1.0625 GHz) before; 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) | +5.8 ps at SS (scm_tx), +1.9 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +5.0 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +1.7 ps (scm), at 833 ps |
+| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) | +3.2 ps (scm_tx), +4.3 ps (scm) | +3.2 ps (scm_tx), +5.0 ps (scm) | +3.2 ps (scm_tx), +4.3 ps (scm) |
+| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1), 83.3 mW at 1.2 GHz (release 2.0) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW | scm 70.1 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 71.2 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 69.6 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW |
+| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers | top 261 ps, 42.6 ps; partition 192 ps, 24.9 ps; 1,183 hold buffers | top 268 ps, 45.4 ps; partition 192 ps, 24.9 ps; 1,195 hold buffers | top 259 ps, 47.4 ps; partition 192 ps, 24.9 ps; 1,272 hold buffers |
+| clock skew at port registers | 5% of the period or 30 ps: 47 ps, 41.7 ps at 833 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps | scm_tx 11.8 ps; scm 20.4 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 22.5 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 27.5 ps (limit 41.7 ps) |
+| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps | scm_tx 19.6 ps; scm 21.2 ps | scm_tx 19.6 ps; scm 20.5 ps | scm_tx 19.6 ps; scm 21.7 ps |
+| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs; 56.3 ps at TT | 70.5 ps (tx_on SS), 9 of 9 runs; 51.1 ps at TT | 70.6 ps (tx_on SS), 9 of 9 runs; 50.3 ps at TT |
+| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 | 512 | 512 | 512 |
+| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 | 18 | 18 | 18 |
+| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% | 4.77% over both levels (scm 5.02%, scm_tx 4.44%) | 6.19% over both levels (scm 7.45%, scm_tx 4.44%) | 4.94% over both levels (scm 5.31%, scm_tx 4.44%) |
+| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final | 53.6% placed, 56.4% final | 53.8% placed, 56.8% final | 53.6% placed, 56.3% final |
+| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same | the same | the same | the same |
+| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% | scm_tx 0.265%; scm 1.02%; added 1.29% | scm_tx 0.265%; scm 0.93%; added 1.29% | scm_tx 0.265%; scm 0.91%; added 1.28% |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts |
+| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it |
+| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps | worst setup +1.9 ps, hold +2.0 ps | worst setup +5.0 ps, hold +3.2 ps | worst setup +1.7 ps, hold +3.2 ps |
+| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C4) | PASS with --release at scm_tx and scm (D2, one make signoff from an empty build/) |
+
+## Release 2.2
+
+Release 2.2 repairs the ring bridge's answer to an access met by a core reset (run record
+runs/release22.rst):
+
+- The bridge refuses a receive root write whose store write the core reset drops, where
+  release 2.1 answered it op 2 and kept the old root (doc/plan.rst, "Clocks").
+- Two bench cases, written by engineers who did not write the RTL: the core reset stepped one
+  clk edge at a time across a receive and a transmit root write, with the root read back
+  through the coefficients (resets runs), and a ring read with clk stopped on each edge from
+  before the access to after the acknowledge (ring runs).
+- The layout was made again from synthesis. The vias stage (flow/vias.tcl) ran in D2 and
+  found no V1 cut too near a pin's own, and it stays in the flow because the router does not
+  know V1.S.2. No ECO or metal patch of an earlier layout is in the flow; release 1.2's are at
+  080e7bc.
 
 ## Release 2.1
 
@@ -141,9 +158,9 @@ commit's runs/signoff.csv (runs/release.rst). Release 1.1 does the same at 0f61a
 
 `make handoff` gathers the views in build/handoff with a manifest of checksums, and `make
 handoff-check` reads them back and compares the top's Liberty views with the routed database
-(doc/handoff.rst). The views are release 2.1's, timed at 833 ps, and the check's results are in
-runs/release21.rst. Release 2.0's, 1.2's and 1.1's are in runs/release20.rst, runs/release12.rst
-and runs/release11.rst.
+(doc/handoff.rst). The views are release 2.2's, timed at 833 ps, and the check's results are in
+runs/release22.rst. Release 2.1's, 2.0's, 1.2's and 1.1's are in runs/release21.rst,
+runs/release20.rst, runs/release12.rst and runs/release11.rst.
 
 | view | files |
 |---|---|
@@ -156,10 +173,6 @@ and runs/release11.rst.
 
 ## Open
 
-- Release 2.1 rests on two calls of `make -j2 signoff` in one build folder (C4: a6ff242 from an
-  empty build/, then bb143b5, which reran the vias and final stages), not on a single call at
-  bb143b5 from an empty build/. Every earlier stage's inputs are the same at both commits, so a
-  single call should give the same databases, but it has not been run.
 - A clock stop that begins in the last three clk cycles before a ring access's access edge
   leaves the access to the first clk edges after clk runs again, after its op 3 response may
   have left (doc/interface.rst, "Where requests meet"). This is inherent in a synchronized
@@ -172,34 +185,46 @@ and runs/release11.rst.
   bridge at -15 ns only 0.5 to 1 ns inside its edge (its 55 and 60 ns trials catch it
   independently); and the power-on race shows in about 1.4% of random starts, so signoff's
   gate-level runs rarely meet it and scripts/power_on.sh is the real check.
+- The root-write sweep of release 2.2 reads the roots back in batches of up to 16 trials, so a
+  later write or reset in the same batch could complete an earlier write that was dropped; only
+  the stores' contents at the read-back are seen. It steps only slot 0 at position (0, 0), with
+  a core reset of exactly 8 cycles, and the request always reaches the core 0.1 to 0.7 ns
+  ahead of a clk edge. Register writes other than root writes are not stepped against a core
+  reset edge by edge. ERROR[0] from a transmit write refused while the power controller is in
+  RESET is not in that case's model.
+- The read case with a clock stop tells mutant 100 apart at one stop edge per run (the
+  acknowledge's edge), accepts op 3 at every stop, and the stale data it would see is always
+  the zero of a write response.
 - The bench cannot run at COLUMNS = 4: register_window_safe never opens a register window at
   T = 128. With a local change the new ring cases pass there, and conflicts, both backpressure
   runs, power and resets seeds 2 and 3 fail there as they did before.
-- Utilization at placement is 53.8% of the L against the limit of 54%, about 46 um2 of cell
-  area to spare (release 2.0: 53.6%). Any RTL change that adds cells must show its placed
+- Utilization at placement is 53.6% of the L against the limit of 54%, about 90 um2 of cell
+  area to spare (release 2.1: 53.8%). Any RTL change that adds cells must show its placed
   figure first (doc/plan.rst, "Estimates").
 - A change to the RTL that synthesis removes (an assertion's flops) still changes ABC's
   mapping (24,057 cells against 23,969), and with it placement and the tree. C3 met a slow
   H-tree net and C4 three V1.S.2 pairs that the working run of the same function did not; the
-  clock tree stage and the vias stage now repair both classes. The router does not know V1.S.2
+  clock tree stage and the vias stage now repair both classes. Release 2.2's one-signal change
+  gave 23,915 cells, and D2's vias stage found no pair. The router does not know V1.S.2
   at all, and signoff's DRC reads 58 of the die's 289 windows; the kit's V1.S.2 rule run alone
-  on C4's whole top GDS found three pairs before the vias stage and none after it (a diagnosis
-  outside the repository, not a sign-off).
+  on C4's whole top GDS found three pairs before the vias stage and none after it, and none on
+  D2's (a diagnosis outside the repository, not a sign-off).
 - Scan stitching hangs the next flop's SI and its wire on every operand register's QN, which
   took the top's worst placed path from -2.7 to -120.3 ps (284 ps of slew on one QN) until the
   tree stage's repair mended it. The stitch order does not look at timing.
-- Setup margins are small: +5.0 ps at the top and +5.8 ps in the partition (C4). In release 2.0
-  the top's worst path (+1.9 ps) ran from a receive operand register through two fanout
-  buffers into a Booth multiplier whose carry-save tree is mostly LVT; release 2.1's worst
-  paths were not classed again. The operand registers launch about 35 ps after their capture
+- Setup margins are small: +1.7 ps at the top and +5.8 ps in the partition (D2). The top's worst
+  path runs from a receive operand register (u_rx.u_array.left_element[0][7]) into a MAC
+  column's byte product (g_column[1].u_mac.byte_product[0][49]), the class of release 2.0's
+  worst path (+1.9 ps), whose Booth multiplier's carry-save tree is mostly LVT; the other paths
+  of D2 were not classed again. The operand registers launch about 35 ps after their capture
   registers at SS, and the useful-skew lever was dropped (review S2).
 - The partition's hold input reaches the root store's gate enable with -8.5 ps after global
   route; the routed partition met it (worst +5.8 ps), and flat timing gives the same path more
   than 60 ps (review S4). The budget of 40% of the period stays as it was.
 - Hold margins are small: +3.2 ps at FF inside the partition and in flat timing (tx_on FF), and
-  +5.0 ps at the top. All meet the bar, and hold repair works to 5 ps.
-- The ECO stage's first round routes the whole design again on its guides (30,057 nets at the
-  top in release 2.1), as every first round of flow/eco.tcl does.
+  +4.3 ps at the top (D2). All meet the bar, and hold repair works to 5 ps.
+- The ECO stage's first round routes the whole design again on its guides (29,284 nets at the
+  top in D2), as every first round of flow/eco.tcl does.
 - Four wrong designs pass the release 1.2 bench (runs/function.rst, "Release 1.2 bench"): a
   count one edge late or a clear that drops its own edge's count look, at the ports, like a
   ring access one edge away, which the interface allows; and at COLUMNS = 2 every hold edge
@@ -209,15 +234,15 @@ and runs/release11.rst.
   keeps that behaviour.
 - The SRAM views are typical only, so paths through the memories, power and IR drop are
   estimates (doc/integration.rst, "Estimates"). The power goal is met on that estimate.
-- The worst clock network pin is 70.6 ps at SS (the corner-turn SRAM's gate output) and 56.1 ps
-  at TT, so every clock network pin now meets 60 ps at TT. Release 1.2's H-tree net
+- The worst clock network pin is 70.6 ps at SS (the corner-turn SRAM's gate output) and 50.3 ps
+  at TT (D2), so every clock network pin meets 60 ps at TT. Release 1.2's H-tree net
   clknet_4_7_0_clk (70.5 ps at SS) was rebuilt with the tree and cost no slack at 833 ps.
-- The top's clock tree has 105 delay buffers (83 in release 1.2), since the SRAM gates are fed
-  higher up the tree.
+- The top's clock tree has 74 delay buffers in D2 (147 in C4, 83 in release 1.2), since the
+  SRAM gates are fed higher up the tree.
 - Review finding P1: the tree stage reports the SRAM gates' enable slack but does not fail on
   it; sign-off judges it.
-- Mutant survivors: at the top 21, 22, 25, 92, 96, 98 and 103, the logic that survived in
-  release 2.0 under new numbers (runs/function.rst, "Release 2.1 bench"), and at the partition
+- Mutant survivors: at the top 21, 22, 25, 92, 96, 98 and 104, the logic that survived in
+  release 2.0 under new numbers (runs/function.rst, "Release 2.2 bench"), and at the partition
   7, 23 and 106, each with its reason in runs/function.rst. The partition's 24 is caught by the partition
   bench, which counts in ordinary runs but not at a release.
 - Release 1.1's top views give the clk pin's max_clock_tree_path below its minimum, and its own
@@ -256,7 +281,7 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 2.0 took about 20 minutes for the partition and 60 minutes for the top from floorplan on 8 cores; C2's `make -j2 signoff` of both levels from an empty build/ took 2 hours 28 minutes on 8 cores, and C4's 1 hour 48 minutes (to its DRC failure); the vias stage routes again the nets of pin-access vias that the kit's deck forbids (about 11 minutes at the top when it finds any) |
+| `make final-scm` | both levels from RTL to GDS, each stage rerun only when its inputs' content changes (the top's stages hash the partition's views, not its stages); release 2.0 took about 20 minutes for the partition and 60 minutes for the top from floorplan on 8 cores; C2's `make -j2 signoff` of both levels from an empty build/ took 2 hours 28 minutes on 8 cores, C4's 1 hour 48 minutes (to its DRC failure), and D2's 2 hours 16 minutes on 7 cores beside another run; the vias stage routes again the nets of pin-access vias that the kit's deck forbids (about 11 minutes at the top when it finds any) |
 | `make signoff`, `make signoff-scm_tx`, `make signoff-scm` | the signoff run of scm_tx and scm, then the own checks of scripts/own_checks.sh; passes only with SIGNOFF PASS and every own check passed. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, in a run of its own |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff with a manifest, and their read-back and comparison with the routed database (doc/handoff.rst) |
 | `scripts/tree_report.sh LEVEL` | clock arrival, skew and buffer counts of a routed level |
