@@ -153,9 +153,11 @@ Ports
      - clk, ring_clk
      - scan chain outputs
 
-Every output comes straight from a flip-flop, except the scan outputs of the transmit chains,
-which come from their clamps. In functional use scan_enable, scan_mode and scan_in are held
-low. The chain allocation is given in the plan.
+Every output comes straight from a flip-flop, with two exceptions. The scan outputs of the
+transmit chains come from their clamps. gain_ready, coef_valid and ring_out_valid are each a
+flip-flop ANDed with the inverted synchronized reset of its domain ("Resets"). In functional
+use scan_enable, scan_mode and scan_in are held low. The chain allocation is given in the
+plan.
 
 Word format
 -----------
@@ -546,13 +548,17 @@ Resets
 Each reset is taken through a two-stage synchronizer in its own clock domain, and ring_rst_n
 also in the clk domain, where it makes the core refuse ring requests. At power-up ring_rst_n
 must be low by the time rst_n rises, so that no request from the node's power-up state is
-carried out. rst_n sampled
-high at edge 0 releases the core at edge 2, and the first gain read of tap 0 is at edge 4.
-ring_rst_n sampled low at ring_clk edge f clears the ring node at f + 2. Sampled high at
-ring_clk edge k, it lets the node take byte 0 of a frame at k + 2.
-No port takes a transfer while the logic behind it is in reset: gain_ready and coef_valid are
-low during the core reset, and ring frames are dropped during the ring reset. Ring requests
-for this node during a core reset are answered with op 3. gain_ready is a register, so it is
-still high at the edge at which the synchronized core reset takes hold. A word that the
-arbiter grants at that edge is still written, and the other words in the port are lost. A word
-offered at that edge is taken and lost with them, and never written or counted.
+carried out. rst_n sampled low at clk edge f puts the core in reset at edge f + 2, the edge
+at which the synchronized core reset takes hold. rst_n sampled high at edge 0 releases the
+core at edge 2, and the first gain read of tap 0 is at edge 4. ring_rst_n sampled low at
+ring_clk edge f clears the ring node at f + 2. Sampled high at ring_clk edge k, it lets the
+node take byte 0 of a frame at k + 2.
+
+No port takes part in a transfer while the logic behind it is in reset. gain_ready and
+coef_valid are low from the edge at which the synchronized core reset takes hold until the
+core is released, so no gain word is taken and no coefficient word leaves at that edge or
+after it. A gain word offered then stays with the generator and is written after the reset.
+ring_out_valid is low from the edge at which the ring reset clears the node, and incoming
+bytes are dropped from that edge on. Ring requests for this node during a core reset are
+answered with op 3. Of the words already in the gain port when the core reset takes hold, a
+word that the arbiter grants at that edge is still written, and the others are lost.

@@ -257,8 +257,9 @@ Gain banks and arbiter
 A taken word sits in the input register, and the arbiter checks and grants it in the next
 cycle: the bank write is issued at the next edge if the rules of the interface note allow
 (interface, "Which gains a tap matrix uses"), or the word moves to the one-word holding
-register. gain_ready is a register, low while the holding register is full or about to be
-filled, and low during the core reset. A bank read through its bank mux to the transmit
+register. gain_ready comes from a register, low while the holding register is full or about to be
+filled, and is gated low by the synchronized core reset, so that it is already low at the edge
+at which that reset takes hold. A bank read through its bank mux to the transmit
 array column takes one cycle, and the bank mux output is registered on the always-on side.
 The tap reader keeps R(n) of the next read of every tap implicit in the schedule: the next
 window of tap n starts when the schedule reaches step 0 of tap n.

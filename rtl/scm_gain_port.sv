@@ -94,7 +94,13 @@ module scm_gain_port (
   assign write_data = candidate_data;
 
   // REGISTERS
+  // The room register still holds its last value at the edge at which rst first reaches it,
+  // so gain_ready is also gated by rst. Otherwise a word offered at that edge would be taken
+  // and cleared with the input register.
   logic waiting_next;
+  logic room;
+
+  assign gain_ready = room && !rst;
 
   assign waiting_next = waiting_valid ? (!grant || input_valid) : (input_valid && !grant);
 
@@ -102,7 +108,7 @@ module scm_gain_port (
     if (rst) begin
       input_valid <= 1'b0;
       waiting_valid <= 1'b0;
-      gain_ready <= 1'b0;
+      room <= 1'b0;
     end else begin
       if (gain_ready) begin
         input_valid <= gain_valid;
@@ -110,7 +116,7 @@ module scm_gain_port (
         input_valid <= 1'b0;
       end
       waiting_valid <= waiting_next;
-      gain_ready <= !waiting_next;
+      room <= !waiting_next;
     end
   end
 

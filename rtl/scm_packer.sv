@@ -72,9 +72,10 @@ module scm_packer (
   logic [2:0]             count;
   logic                   push;
   logic                   pop;
+  logic                   output_valid;
 
   assign push = source_valid && !hold;
-  assign pop = count != 3'd0 && (!coef_valid || coef_ready);
+  assign pop = count != 3'd0 && (!output_valid || coef_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,24 +114,27 @@ module scm_packer (
   end
 
   // OUTPUT REGISTER
+  // output_valid still holds its last value at the edge at which rst first reaches it, so
+  // coef_valid is also gated by rst, and no word leaves at that edge.
   logic [ENTRY_WIDTH-1:0] head;
 
   assign head = entry[read_pointer];
+  assign coef_valid = output_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      coef_valid <= 1'b0;
+      output_valid <= 1'b0;
       coef_tap <= 5'd0;
       coef_index <= 5'd0;
       coef_last <= 1'b0;
     end else begin
       if (pop) begin
-        coef_valid <= 1'b1;
+        output_valid <= 1'b1;
         coef_tap <= head[73:69];
         coef_index <= head[68:64];
         coef_last <= &head[68:64];
       end else if (coef_ready) begin
-        coef_valid <= 1'b0;
+        output_valid <= 1'b0;
       end
     end
   end

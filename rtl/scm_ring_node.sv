@@ -264,12 +264,19 @@ module scm_ring_node (
     end
   end
 
+  // OUTPUT REGISTER
+  // out_valid still holds its last value at the edge at which ring_rst first reaches it, so
+  // ring_out_valid is also gated by ring_rst, and no byte leaves at that edge.
+  logic out_valid;
+
+  assign ring_out_valid = out_valid && !ring_rst;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       ring_out_data <= 8'd0;
     end else begin
-      ring_out_valid <= line_valid[LINE_STAGES-1];
+      out_valid <= line_valid[LINE_STAGES-1];
       ring_out_data <= line_valid[LINE_STAGES-1] ? out_byte : 8'd0;
     end
   end
