@@ -250,6 +250,7 @@ module scm_tb;
   longint  ring_high_cycle = -1000;
   longint  first_ring_reset_cycle = -1;
   realtime ring_edge_time [0:63];
+  logic    ring_valid_seen;                    // ring_out_valid as sampled at the last ring edge
 
   // CLOCK CONTROL
   bit      clk_running = 1'b1;                 // low holds clk low from the next rising edge
@@ -270,6 +271,11 @@ module scm_tb;
       finished = 1'b1;
       $finish;
     end
+  endfunction
+
+  // edge f + 2 of a core reset, rst_n sampled low at f
+  function automatic bit reset_first_edge();
+    return core_reset_seen && !core_up && cycle == reset_low_cycle + 2;
   endfunction
 
   function automatic int tap_edge(int sweep, int tap);
@@ -399,6 +405,8 @@ module scm_tb;
   bit          gain_ready_next;
   int          first_take_edge;
   longint      last_take_cycle = -1;
+  logic [9:0]  last_take_addr;
+  logic        coef_valid_seen;                // coef_valid as sampled at the last core edge
 
   // COEFFICIENT MODEL
   typedef struct {
@@ -658,8 +666,9 @@ module scm_tb;
     return -1;
   endfunction
 
-  // A word taken after rst_n is sampled low but before the synchronized reset acts, or one that
-  // waits at the reset, may still reach its bank, so one that differs leaves its line unknown.
+  // A word taken at edge f or f + 1, after rst_n is sampled low at f, or one that waits at the
+  // reset, may still reach its bank, so one that differs leaves its line unknown. From f + 2 the
+  // port takes nothing.
   function automatic void gain_word_lost(gain_word_t word);
     if (!gain_known[word.addr] || gain_shadow[word.addr] !== word.data) gain_known[word.addr] = 1'b0;
   endfunction
@@ -670,13 +679,13 @@ module scm_tb;
     if (core_up) begin
       check_ready = 1'b1;
       expected_ready = (edge_index <= 2) ? 1'b0 : gain_ready_next;
-    end else if (core_reset_seen && cycle >= reset_low_cycle + 3) begin
+    end else if (core_reset_seen && cycle >= reset_low_cycle + 2) begin
       check_ready = 1'b1;
       expected_ready = 1'b0;
     end
     if (check_ready && gain_ready !== expected_ready) begin
-      fail($sformatf("gain_ready is %b, expected %b (%0d words waiting)", gain_ready, expected_ready,
-                     gain_pending.size()));
+      fail($sformatf("gain_ready is %b, expected %b (%0d words waiting%s)", gain_ready, expected_ready,
+                     gain_pending.size(), reset_first_edge() ? ", first edge of the core reset" : ""));
     end
 
     // held word count at t + 2
@@ -695,7 +704,7 @@ module scm_tb;
 
     if (gain_valid === 1'b1 && gain_ready === 1'b1) begin
       gain_word_t word;
-      if (!core_up && cycle >= reset_low_cycle + 3) fail("gain word taken during the core reset");
+      if (!core_up && cycle >= reset_low_cycle + 2) fail("gain word taken during the core reset");
       if (gain_pending.size() >= 2) fail("gain word taken with both port registers full");
       if (gain_offers.size() == 0) begin
         fail("bench error: gain word taken with nothing offered");
@@ -707,6 +716,7 @@ module scm_tb;
         if (core_up) gain_pending.push_back(word);
         else gain_word_lost(word);
         last_take_cycle = cycle;
+        last_take_addr = word.addr;
         if (first_take_edge < 0) first_take_edge = edge_index;
       end
     end
@@ -1030,6 +1040,10 @@ module scm_tb;
       coef_flush_pending = 1'b0;
     end
     if (after_reset && $isunknown(coef_valid)) fail("coef_valid is unknown");
+    if (core_reset_seen && !core_up && cycle >= reset_low_cycle + 2 && coef_valid !== 1'b0) begin
+      fail($sformatf("coef_valid is %b during the core reset%s", coef_valid,
+                     reset_first_edge() ? ", at its first edge" : ""));
+    end
     if (coef_stalled && core_up && !quiet) begin
       if (coef_valid !== 1'b1 || coef_data !== stalled_data || coef_tap !== stalled_tap ||
           coef_index !== stalled_index || coef_last !== stalled_last) begin
@@ -1047,6 +1061,7 @@ module scm_tb;
       end
     end
     coef_stalled = (coef_valid === 1'b1 && coef_ready !== 1'b1);
+    coef_valid_seen = coef_valid;
     stalled_data = coef_data;
     stalled_tap = coef_tap;
     stalled_index = coef_index;
@@ -1677,8 +1692,9 @@ module scm_tb;
     int slot;
     ring_cycle++;
     ring_edge_time[ring_cycle % 64] = $realtime;
+    ring_valid_seen = ring_out_valid;
     fuzzy = ring_reset_seen && ring_cycle >= ring_low_cycle + 1 && (!ring_up || ring_cycle <= ring_high_cycle + 2);
-    definite = ring_reset_seen && ring_cycle >= ring_low_cycle + 4 && (!ring_up || ring_cycle <= ring_high_cycle + 1);
+    definite = ring_reset_seen && ring_cycle >= ring_low_cycle + 2 && (!ring_up || ring_cycle <= ring_high_cycle + 1);
 
     // input frames
     if (fuzzy) begin
@@ -1717,7 +1733,10 @@ module scm_tb;
     if (!ring_reset_seen || ring_cycle < first_ring_reset_cycle + 4) begin
       ring_expect_valid[slot] = 1'b0;
     end else if (fuzzy) begin
-      if (definite && ring_out_valid !== 1'b0) fail("ring_out_valid high during the ring reset");
+      if (definite && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is %b during the ring reset, %0d ring edges after ring_rst_n was sampled low",
+                       ring_out_valid, ring_cycle - ring_low_cycle));
+      end
       ring_expect_valid[slot] = 1'b0;
     end else if (ring_expect_valid[slot]) begin
       int tag = ring_expect_tag[slot];
@@ -2997,6 +3016,225 @@ module scm_tb;
     end
   endtask
 
+  // RING RESET MET BY A FORWARDED FRAME
+  // A read for the node three hops on passes through, and ring_rst_n falls a fraction of a
+  // ring_clk period after edge f - 1. The ring reset clears the node at f + 2, the edge at which
+  // byte index of the frame would leave, or the edge after the frame for index 7.
+  localparam real RESET_PHASES [4] = '{0.1, 0.35, 0.6, 0.85};
+
+  int ring_byte_trials = 0;
+
+  task automatic ring_byte_trial(int index, real phase);
+    int     tag = ring_post(OP_READ, 6'd3, REG_ID, 32'd0, 1'b0);
+    longint clear_cycle;
+
+    while (ring_started_tag[tag % TAGS] != tag) ring_next();
+    clear_cycle = ring_started_cycle[tag % TAGS] + RING_LATENCY + index;
+    while (ring_cycle < clear_cycle - 3) ring_next();
+    #(phase * ring_period - 0.5);
+    ring_rst_n = 1'b0;
+
+    // edges f and f + 1
+    repeat (2) ring_next();
+    if (index > 0 && ring_valid_seen !== 1'b1) begin
+      fail($sformatf("byte %0d of a forwarded frame missing at the edge before the ring reset clears the node",
+                     index - 1));
+    end
+
+    // edge f + 2
+    ring_next();
+    if (ring_valid_seen !== 1'b0) begin
+      fail($sformatf("ring_out_valid is %b at the edge at which the ring reset clears the node (byte %0d, phase %0.2f)",
+                     ring_valid_seen, index, phase));
+    end
+
+    repeat (5) @(posedge ring_clk);
+    #(phase * ring_period);
+    ring_rst_n = 1'b1;
+    ring_byte_trials++;
+  endtask
+
+  task automatic ring_byte_trials_all();
+    for (int index = 0; index <= FRAME_BYTES; index++) begin
+      foreach (RESET_PHASES[phase]) ring_byte_trial(index, RESET_PHASES[phase]);
+    end
+    ring_first_frame();
+  endtask
+
+  // CORE RESET MET BY A GAIN TRAIN
+  // A train is two bursts sent back to back, for taps r - 14 and r - 13 while tap r is read.
+  // Both banks stay free, and the port takes a word at every edge. rst_n falls a fraction of a
+  // clk period after edge f - 1, so that the core reset takes hold at f + 2 when a coefficient
+  // word is due and word position of the train is offered (64 is the edge after the train).
+  // The next bring-up reads both taps back.
+  localparam int TRAIN_WORDS = 2 * WORDS;
+  localparam int GAIN_QUARTER = 8192;
+
+  int train_taps [0:1];
+  int train_sets [0:1];
+  bit train_open = 1'b0;
+  int train_trials = 0;
+
+  // The resets case holds one gain set. The trials add a second one of random gains at a
+  // quarter of full scale, whose coefficients come from the root model.
+  function automatic void add_gain_set();
+    for (int line = 0; line < TAPS * WORDS; line++) begin
+      logic [63:0] value;
+      for (int part = 0; part < 4; part++) value[16 * part +: 16] = 16'(random_range(-GAIN_QUARTER, GAIN_QUARTER - 1));
+      if (value == gain_sets[line]) value[0] = !value[0];
+      gain_sets[1024 + line] = value;
+      model.gains[1024 + line] = value;
+    end
+    gain_set_count = 2;
+  endfunction
+
+  function automatic logic [9:0] train_addr(int position);
+    return {5'(train_taps[position / WORDS]), 5'(position % WORDS)};
+  endfunction
+
+  // The roots of slot 0 stay in the store through the core reset.
+  task automatic train_bring_up();
+    int first;
+    wait_edge(40);
+    reg_write(REG_INTERP_STEP, 32'd0);
+    reg_write(REG_DROP_LOADED, 32'h0000_0003);
+    wait_first_sweep(first);
+    if (!train_open) return;
+    wait_checked(first, train_taps[1]);
+    for (int index = 0; index < 2; index++) expect_choice(first, train_taps[index], train_sets[index], 1);
+    train_open = 1'b0;
+  endtask
+
+  task automatic gain_train_trial(int position, real phase);
+    int     first = first_coef_sweep;
+    int     tap = 16 + random_range(0, 7);
+    int     target = tap_edge(first, tap) + TRAIN_WORDS + 2 + random_range(0, T / 4);
+    int     reset_edge = -1;
+    int     coefficient_tap = 0;
+    int     coefficient_word = 0;
+    longint reset_cycle;
+    longint start_cycle;
+
+    train_taps[0] = tap - 14;
+    train_taps[1] = tap - 13;
+    for (int index = 0; index < 2; index++) train_sets[index] = (match_gains(train_taps[index]) == 1) ? 0 : 1;
+    if (position < TRAIN_WORDS) begin
+      int line = int'(train_addr(position));
+      if (!gain_known[line] || gain_shadow[line] === gain_sets[train_sets[position / WORDS] * 1024 + line]) begin
+        fail($sformatf("bench error: word %0d of the train does not change its bank", position));
+      end
+    end
+    if (!core_up || !offsets_known || first < 0 || edge_index >= tap_edge(first, tap) || !gain_stream_idle()) begin
+      fail("bench error: no room for a gain train before tap r");
+    end
+
+    // coefficient word due at f + 2
+    for (int n = tap - 4; n <= tap; n++) begin
+      for (int word = 0; word < WORDS; word++) begin
+        int leave = tap_edge(first, n) + word_offset[word];
+        if (leave >= target && (reset_edge < 0 || leave < reset_edge)) begin
+          reset_edge = leave;
+          coefficient_tap = n;
+          coefficient_word = word;
+        end
+      end
+    end
+    if (reset_edge < 0 || reset_edge >= tap_edge(first, tap + 2)) begin
+      fail("bench error: no coefficient word after the train");
+    end
+    reset_cycle = edge0_cycle + reset_edge;
+    start_cycle = reset_cycle - position;
+
+    fork
+      begin
+        while (cycle < start_cycle - 1) next_edge();
+        gain_burst(train_taps[0], train_sets[0]);
+        gain_burst(train_taps[1], train_sets[1]);
+      end
+      begin
+        while (cycle < reset_cycle - 3) next_edge();
+        #(phase * clk_period - 0.02);
+        rst_n = 1'b0;
+
+        // edges f and f + 1
+        for (int back = 2; back >= 1; back--) begin
+          next_edge();
+          if (position - back >= 0 && position - back < TRAIN_WORDS &&
+              (last_take_cycle != cycle || last_take_addr !== train_addr(position - back))) begin
+            fail($sformatf("word %0d of the train not taken %0d edges before the core reset takes hold",
+                           position - back, back));
+          end
+        end
+        if (expected_taps.size() == 0 || expected_taps[0].sweep != first || expected_taps[0].tap != coefficient_tap ||
+            coef_word != coefficient_word) begin
+          fail($sformatf("bench error: word %0d of tap %0d is not the next coefficient word", coefficient_word,
+                         coefficient_tap));
+        end
+
+        // edge f + 2
+        next_edge();
+        if (position < TRAIN_WORDS && (gain_valid !== 1'b1 || gain_addr !== train_addr(position))) begin
+          fail($sformatf("bench error: word %0d of the train not offered at the first edge of the core reset",
+                         position));
+        end
+        if (last_take_cycle == cycle) begin
+          fail($sformatf("word %0d of the train taken at the first edge of the core reset (phase %0.2f)", position,
+                         phase));
+        end
+        if (coef_valid_seen !== 1'b0) begin
+          fail($sformatf("coef_valid is %b at the first edge of the core reset, word %0d of tap %0d due (phase %0.2f)",
+                         coef_valid_seen, coefficient_word, coefficient_tap, phase));
+        end
+
+        repeat (5) @(posedge clk);
+        #(phase * clk_period);
+        rst_n = 1'b1;
+      end
+    join
+
+    // word refused at f + 2, taken at edge 3
+    wait_edge(3);
+    if (position < TRAIN_WORDS && (first_take_edge != 3 || last_take_addr !== train_addr(position))) begin
+      fail($sformatf("word %0d of the train, refused at the first edge of the core reset, not taken at edge 3",
+                     position));
+    end
+
+    // Every word taken up to edge f + 1 reaches its free bank by f + 2, so the taps are
+    // expected to hold the whole train.
+    gain_wait_idle();
+    for (int index = 0; index < 2; index++) begin
+      for (int word = 0; word < WORDS; word++) begin
+        int line = train_taps[index] * WORDS + word;
+        gain_shadow[line] = gain_sets[train_sets[index] * 1024 + line];
+        gain_known[line] = 1'b1;
+      end
+    end
+    train_open = 1'b1;
+    train_trials++;
+  endtask
+
+  // Five positions at every phase, and every third position at one phase, starting from a
+  // position that the seed gives.
+  task automatic gain_train_trials_all();
+    int fixed [5] = '{0, WORDS / 2, WORDS - 1, WORDS, TRAIN_WORDS};
+    add_gain_set();
+    core_reset_pulse(8);
+    train_bring_up();
+    foreach (fixed[index]) begin
+      foreach (RESET_PHASES[phase]) begin
+        gain_train_trial(fixed[index], RESET_PHASES[phase]);
+        train_bring_up();
+      end
+    end
+    for (int position = int'((seed - 1) % 3); position <= TRAIN_WORDS; position += 3) begin
+      if (position inside {fixed}) continue;
+      gain_train_trial(position, RESET_PHASES[position % 4]);
+      train_bring_up();
+    end
+    $display("core resets met by a gain train %0d, ring resets met by a forwarded frame %0d", train_trials,
+             ring_byte_trials);
+  endtask
+
   task automatic run_resets();
     int first;
     int tag;
@@ -3123,6 +3361,10 @@ module scm_tb;
     root_model_start();
     root_reset_sweep(1'b0);
     root_reset_sweep(1'b1);
+
+    // outputs at the first edge of each reset
+    ring_byte_trials_all();
+    gain_train_trials_all();
   endtask
 
   // POWER HANDSHAKE
@@ -3310,6 +3552,7 @@ module scm_tb;
         case (test_name)
           "conflicts": #600000.0;
           "ring":      #1000000.0;
+          "resets":    #1500000.0;
           default:     #300000.0;
         endcase
         $display("BENCH FAIL %s: watchdog", test_name);
