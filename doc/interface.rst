@@ -558,7 +558,9 @@ No port takes part in a transfer while the logic behind it is in reset. gain_rea
 coef_valid are low from the edge at which the synchronized core reset takes hold until the
 core is released, so no gain word is taken and no coefficient word leaves at that edge or
 after it. A gain word offered then stays with the generator and is written after the reset.
+Of the words already in the gain port when the core reset takes hold, a word whose bank
+write the arbiter issues at that edge is still written, and the others are lost. A word taken
+at f + 1 is written at f + 2 when no earlier word waits and the bank rules allow it.
 ring_out_valid is low from the edge at which the ring reset clears the node, and incoming
-bytes are dropped from that edge on. Ring requests for this node during a core reset are
-answered with op 3. Of the words already in the gain port when the core reset takes hold, a
-word that the arbiter grants at that edge is still written, and the others are lost.
+bytes are dropped from that edge on. Bytes that leave before that edge leave as usual. Ring
+requests for this node during a core reset are answered with op 3.
