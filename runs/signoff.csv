@@ -2,21 +2,21 @@ name,figure,value
 scm,bench_columns,2
 scm,bench_tap_latency_cycles,530
 scm,bench_tap_period_cycles,256
-scm,cell_area_um2,4232.02
+scm,cell_area_um2,4207.77
 scm,core_area_um2,26507.1
 scm,die_area_um2,27225
 scm,excepted_endpoints,432
 scm,exceptions,22
-scm,hold_slack_ns,0.004341
+scm,hold_slack_ns,0.00405
 scm,max_delays_ns,5.833
 scm,period_ns,0.833
-scm,power_mw,69.551
-scm,setup_slack_ns,0.001679
-scm,synth_cells,23915
+scm,power_mw,69.4657
+scm,setup_slack_ns,0.008919
+scm,synth_cells,24006
 scm,tap_latency_over_two_periods,18
 scm,tap_period_times_columns,512
-scm,timed_endpoints,25783
-scm,wire_length_um,168553
+scm,timed_endpoints,25708
+scm,wire_length_um,166618
 scm_eco,bench_columns,2
 scm_eco,bench_tap_latency_cycles,530
 scm_eco,bench_tap_period_cycles,256
