@@ -454,6 +454,38 @@ the partition rectangle or over the L.
      - 0
      - 0 beyond stock
      - 53.6% placed, 56.3% final
+   * - G1
+     - 3955365 (release 2.3's RTL, bench before the new cases)
+     - scm
+     - clean clone, make -j2 signoff on cores 0-7: SIGNOFF PASS at both levels, own checks
+       PASS; the final DEFs of both levels equal G2's byte for byte
+     - +8.9
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.6% placed, 56.2% final
+   * - G2
+     - 6146062
+     - scm_tx
+     - release 2.3: clean clone, make -j2 signoff --record; SIGNOFF PASS (see release23.rst);
+       the partition's final DEF equals D2's
+     - +5.8
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 2,835 um2 final; placed 3,763 um2
+   * - G2
+     - 6146062
+     - scm
+     - the same call: SIGNOFF PASS, own checks PASS
+     - +8.9
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.6% placed, 56.2% final
 
 Clock trees, from scripts/tree_report.sh on the routed databases (mean and spread of all
 registers of the clock, at SS) and the hold buffers of each level:
@@ -545,6 +577,18 @@ registers of the clock, at SS) and the hold buffers of each level:
      - 47.4 ps / 33.8 ps
      - 894
      - 74 delay buffers; ring_clk 127 ps, 30.8 ps
+   * - G2
+     - scm_tx
+     - 192 ps
+     - 24.9 ps
+     - 378
+     - as D2
+   * - G2
+     - scm
+     - 258 ps
+     - 40.3 ps / 27.1 ps
+     - 729
+     - 96 delay buffers; ring_clk 127 ps, 30.4 ps
 
 P1 to P3 ran in build/scm_tx and build/scm; P3 was repeated from a clean clone of bc71f6a by
 the landing script with the same figures. P4 ran from scratch design files that name the
@@ -553,7 +597,7 @@ same sources as 8cdc654 (build/trial/tx2, build/trial/top2), and the landing scr
 figures; that run passed all eight of its steps in about 18 minutes. Records: placement.rst (P1 to
 P4), synthesis.rst (first synthesis and the COLUMNS choice), scan.rst (chains),
 function.rst (bench, coverage and mutants), fullpass-scm_tx.rst (F1 to F5), fullpass-scm.rst
-(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0, E1 and E2, the release 1.2 ECO), release20.rst (A0 and C2, the 1.2 GHz speed grade), release21.rst (W1, C3 and C4, the repairs of release 2.1), release22.rst (D1 and D2, the repair of release 2.2), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
+(T1 and T2), closure.rst (F6 to F8 and T3), release.rst (R1), release11.rst (R2, with the calls RC1 to RC3 that did not finish), release12.rst (E0, E1 and E2, the release 1.2 ECO), release20.rst (A0 and C2, the 1.2 GHz speed grade), release21.rst (W1, C3 and C4, the repairs of release 2.1), release22.rst (D1 and D2, the repair of release 2.2), release23.rst (G1 and G2, the repair of release 2.3), power.rst (the power analysis of R1's build). P5 to P7 ran from the databases of those calls in scratch folders; their figures are from the stage reports. F2 and F4 are described in fullpass-scm_tx.rst; F2 is the second run
 at 72f9296 and F4 the run that wrote runs/signoff.csv.
 
 Pictures: scm_place.png and scm_tx_place.png are the placed layouts of run P4, scm_tx_final.png
@@ -561,5 +605,5 @@ the routed partition of R2, scm_final.png the routed top of R2, and scm_eco.png 
 E1 with the ECO's cells marked (E2's final top has the same cells in the same places).
 scm_r20_place.png and scm_r20_final.png are the placed and routed top of C2, and
 scm_tx_r20_final.png its routed partition. scm_r21_final.png is the routed top of C4, and
-scm_r22_final.png that of D2. A0 ran in the working build folder from the
+scm_r22_final.png that of D2, and scm_r23_final.png that of G2. A0 ran in the working build folder from the
 uncommitted files that became 1a44bac, with the flow of release 1.2 unchanged.

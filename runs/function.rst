@@ -368,6 +368,26 @@ ports only when clk stops on the acknowledge's edge. clock_stop_read_trial catch
 25 edges after byte 6. The other survivors are the logic that survived before (the table
 above), with 103 now numbered 104.
 
+Release 2.3 bench
+-----------------
+
+Release 2.3 tightens the bench's reset rules in every run and adds gain_train_trial and
+ring_byte_trial to the resets runs (runs/release23.rst). From the edge at which a synchronized
+reset takes hold, a gain word taken, gain_ready, coef_valid or ring_out_valid high fails. The
+twelve runs take about 13 s together (resets runs about 2.7 s each). In run G2 at the top: lines
+99.1%, branches 98.8%, 27 of 30 mutants over all modules and 16 of 20 in control logic, the
+same figures and survivors (21, 22, 25, 92, 96, 98 and 104) as the bench of 6146062 on
+3955365's RTL before the new cases. No mutant of this draw touches the new reset gating, and
+removing any one of the three gates (the RTL of e8263f8, one file at a time) fails the bench.
+The partition is unchanged (98.6%, 99.0%; 28 of 30 and 19 of 20).
+
+The bench at COLUMNS = 4 still cannot run at 833 ps. In a scratch copy with COLUMNS = 4 the
+twelve runs fail at the first register write (``ring frame 0 got no answer``), because
+register accesses are kept clear of tap boundaries and T = 128 leaves no window. At
++period_ns=1.5 the older resets sections fail first (``no gain word taken ... after the ring
+reset``); the two new cases alone passed there, and failed on ring_out_valid with the RTL of
+e8263f8. That scratch entry was not kept.
+
 Weaknesses found
 ----------------
 
@@ -375,5 +395,12 @@ Weaknesses found
   assertions at the top, so their logic is untested by mutants (survivor 110).
 - The bench checks at COLUMNS = 2 only; at COLUMNS = 4 register_window_safe never opens a
   register window (T = 128).
+- Outside gain_train_trial, a gain word taken at f or f + 1 of a core reset is still treated as
+  possibly lost, although the interface note says which of them are written. Only the train
+  case, whose banks are free, expects every such word.
+- The reset phases within a clk period change nothing in a simulation without delays. The
+  coefficient word that gain_train_trial expects at f + 2 comes from the bench's packer model,
+  and the train's second gain set from the bench's own reference arithmetic, not from
+  model/.
 - Verilator is two-state, so the bench does not see unknown values; scripts/xprop.sh runs a
   short four-state check in Icarus.

@@ -8,13 +8,17 @@ keeps coefficients flowing (H = R G) while that rail is off. The block is implem
 at 1.2 GHz (833 ps, from release 2.0) as two levels: the partition scm_tx and the top scm on an
 L-shaped outline. Releases 1.0 to 1.2 ran at 1.0625 GHz (941 ps).
 
-**Status: release 2.2 signed off (run D2, commit f7c2979).** Release 2.2 is release 2.1 with
-one repair in the ring bridge, for a receive root write met by a core reset (section "Release
-2.2" below), laid out again from synthesis at 833 ps.
-Run D2 (runs/release22.rst) is one `make -j2 signoff CPUS=8-14 SIGNOFF_FLAGS=--record` in a
-fresh clone of f7c2979 with an empty build/ and the locked limits beside it. It gave SIGNOFF
+**Status: release 2.3 signed off (run G2, commit 6146062).** Release 2.3 is release 2.2 with
+one repair at three outputs: gain_ready, coef_valid and ring_out_valid are low from the edge at
+which their synchronized reset takes hold (section "Release 2.3" below). It was laid out again
+from synthesis at 833 ps.
+Run G2 (runs/release23.rst) is one `make -j2 signoff CPUS=8-14 SIGNOFF_FLAGS=--record` in a
+fresh clone of 6146062 with an empty build/ and the locked limits beside it. It gave SIGNOFF
 PASS at scm_tx and scm with every own check, and renewed runs/signoff.csv (record commit
-e116727). `signoff run --release` then passed at both levels on D2's build.
+203e6c2). `signoff run --release` then passed at both levels on G2's build.
+
+Release 2.2 (run D2, commit f7c2979, runs/release22.rst) was one such call as well, and its
+files are at e8263f8.
 
 Release 2.1 (run C4, commit bb143b5, runs/release21.rst) rests on two calls in one build
 folder, a6ff242 from an empty build/ and then bb143b5, which reran the vias and final stages.
@@ -30,35 +34,56 @@ Its patches, its ECO stage (flow/function_eco.*) and its configuration scm_eco a
 `make signoff`, as run E2 did. Release 1.1 (run R2, commit 0f61af3) and release 1.0 (run R1,
 commit 22c8893) rebuild from their own commits (runs/release11.rst, runs/release.rst).
 
-![routed top, release 2.2](runs/scm_r22_final.png)
+![routed top, release 2.3](runs/scm_r23_final.png)
 
-The routed top (D2): the transmit partition scm_tx at the bottom left, the four gain banks
+The routed top (G2): the transmit partition scm_tx at the bottom left, the four gain banks
 above it, the receive root store, working copies and corner-turn buffer around the inner
 corner, and the notch at the top right left empty for the convolution engine's delay lines.
 
 ## Targets
 
-| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) | release 2.0 (C2, 5c80ee5) | release 2.1 (C4, bb143b5) | release 2.2 (D2, f7c2979) |
-|---|---|---|---|---|---|---|---|
-| core clock | 833 ps (1.2 GHz) from release 2.0, 941 ps (1.0625 GHz) before; 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) | +5.8 ps at SS (scm_tx), +1.9 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +5.0 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +1.7 ps (scm), at 833 ps |
-| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) | +3.2 ps (scm_tx), +4.3 ps (scm) | +3.2 ps (scm_tx), +5.0 ps (scm) | +3.2 ps (scm_tx), +4.3 ps (scm) |
-| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1), 83.3 mW at 1.2 GHz (release 2.0) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW | scm 70.1 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 71.2 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 69.6 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW |
-| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers | top 261 ps, 42.6 ps; partition 192 ps, 24.9 ps; 1,183 hold buffers | top 268 ps, 45.4 ps; partition 192 ps, 24.9 ps; 1,195 hold buffers | top 259 ps, 47.4 ps; partition 192 ps, 24.9 ps; 1,272 hold buffers |
-| clock skew at port registers | 5% of the period or 30 ps: 47 ps, 41.7 ps at 833 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps | scm_tx 11.8 ps; scm 20.4 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 22.5 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 27.5 ps (limit 41.7 ps) |
-| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps | scm_tx 19.6 ps; scm 21.2 ps | scm_tx 19.6 ps; scm 20.5 ps | scm_tx 19.6 ps; scm 21.7 ps |
-| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs; 56.3 ps at TT | 70.5 ps (tx_on SS), 9 of 9 runs; 51.1 ps at TT | 70.6 ps (tx_on SS), 9 of 9 runs; 50.3 ps at TT |
-| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) |
-| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 | 512 | 512 | 512 |
-| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 | 18 | 18 | 18 |
-| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% | 4.77% over both levels (scm 5.02%, scm_tx 4.44%) | 6.19% over both levels (scm 7.45%, scm_tx 4.44%) | 4.94% over both levels (scm 5.31%, scm_tx 4.44%) |
-| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final | 53.6% placed, 56.4% final | 53.8% placed, 56.8% final | 53.6% placed, 56.3% final |
-| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same | the same | the same | the same |
-| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% | scm_tx 0.265%; scm 1.02%; added 1.29% | scm_tx 0.265%; scm 0.93%; added 1.29% | scm_tx 0.265%; scm 0.91%; added 1.28% |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) |
-| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts |
-| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it |
-| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps | worst setup +1.9 ps, hold +2.0 ps | worst setup +5.0 ps, hold +3.2 ps | worst setup +1.7 ps, hold +3.2 ps |
-| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C4) | PASS with --release at scm_tx and scm (D2, one make signoff from an empty build/) |
+| target | specification | release 1.0 (R1, 22c8893) | release 1.1 (R2, 0f61af3) | release 1.2 (E2, 652483c, ECO on release 1.1) | release 2.0 (C2, 5c80ee5) | release 2.1 (C4, bb143b5) | release 2.2 (D2, f7c2979) | release 2.3 (G2, 6146062) |
+|---|---|---|---|---|---|---|---|---|
+| core clock | 833 ps (1.2 GHz) from release 2.0, 941 ps (1.0625 GHz) before; 5% OCV, 28 ps setup uncertainty | setup +5.0 ps at SS (scm_tx), +11.3 ps (scm) | +15.9 ps (scm_tx), +9.1 ps (scm) | +15.9 ps (scm_tx, release 1.1's), +10.6 ps (scm_eco) | +5.8 ps at SS (scm_tx), +1.9 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +5.0 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +1.7 ps (scm), at 833 ps | +5.8 ps at SS (scm_tx), +8.9 ps (scm), at 833 ps |
+| hold | 8 ps uncertainty, SS and FF | +4.0 ps at FF (scm_tx), +3.5 ps (scm) | +1.0 ps (scm_tx), +3.4 ps (scm) | +1.0 ps (scm_tx), +4.9 ps (scm_eco) | +3.2 ps (scm_tx), +4.3 ps (scm) | +3.2 ps (scm_tx), +5.0 ps (scm) | +3.2 ps (scm_tx), +4.3 ps (scm) | +3.2 ps (scm_tx), +4.0 ps (scm) |
+| power at the sustained workload (TT) | scm at most 73.8 mW (goal of release 1.1), 83.3 mW at 1.2 GHz (release 2.0) | scm 86.8 mW, scm_tx 23.5 mW | scm 61.2 mW, scm_tx 16.6 mW | scm_eco 61.3 mW | scm 70.1 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 71.2 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 69.6 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW | scm 69.5 mW, scm_tx 19.1 mW, SRAMs at 2.83 mW |
+| clock tree | top insertion about 350 ps, skew about 60 ps at SS, under 2,000 hold buffers | top 261 ps, 44.7 ps; partition 190 ps, 22.5 ps; 1,397 hold buffers | top 262 ps, 46.8 ps; partition 190 ps, 24.6 ps; 1,319 hold buffers | top 262 ps, 51.8 ps (the new counter behind its gate is the latest sink); 1,319 + 15 hold buffers | top 261 ps, 42.6 ps; partition 192 ps, 24.9 ps; 1,183 hold buffers | top 268 ps, 45.4 ps; partition 192 ps, 24.9 ps; 1,195 hold buffers | top 259 ps, 47.4 ps; partition 192 ps, 24.9 ps; 1,272 hold buffers | top 258 ps, 40.3 ps; partition 192 ps, 24.9 ps; 1,107 hold buffers |
+| clock skew at port registers | 5% of the period or 30 ps: 47 ps, 41.7 ps at 833 ps | scm_tx 10.4 ps; scm 19.3 ps | scm_tx 12.3 ps; scm 25.7 ps | scm_eco 25.8 ps | scm_tx 11.8 ps; scm 20.4 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 22.5 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 27.5 ps (limit 41.7 ps) | scm_tx 11.8 ps; scm 17.7 ps (limit 41.7 ps) |
+| clock pin slew | 60 ps at TT | scm_tx 19.8 ps; scm 20.3 ps | scm_tx 19.6 ps; scm 22.1 ps | scm_eco 22.0 ps | scm_tx 19.6 ps; scm 21.2 ps | scm_tx 19.6 ps; scm 20.5 ps | scm_tx 19.6 ps; scm 21.7 ps | scm_tx 19.6 ps; scm 19.1 ps |
+| clock network slew (own check, review R-1) | 85 ps at every tree pin, every mode and corner | not set (worst 70.5 ps at SS, read later) | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs | 70.5 ps (tx_on SS), 9 of 9 runs; 56.3 ps at TT | 70.5 ps (tx_on SS), 9 of 9 runs; 51.1 ps at TT | 70.6 ps (tx_on SS), 9 of 9 runs; 50.3 ps at TT | 70.6 ps (tx_on SS), 9 of 9 runs; 47.1 ps at TT |
+| data net fanout (review R-2) | 32 loads | 53 to 56 on the receive array's worst paths | no data net over 32 at either level | no data net over 32 loads on the ECO's final top | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) | no data net over 32 loads at either level (own check fanout) |
+| tap period x columns | at most 512 cycles | 256 x 2 = 512 | 512 | 512 | 512 | 512 | 512 | 512 |
+| tap latency above two tap periods | at most 24 cycles | 18 | 18 | 18 | 18 | 18 | 18 | 18 |
+| SLVT share | at most 32% of cells | 0.34% over both levels | 0.52% | 0.54% | 4.77% over both levels (scm 5.02%, scm_tx 4.44%) | 6.19% over both levels (scm 7.45%, scm_tx 4.44%) | 4.94% over both levels (scm 5.31%, scm_tx 4.44%) | 4.50% over both levels (scm 4.55%, scm_tx 4.44%) |
+| utilization over the L | 54% | 52.2% placed, 54.6% final | 52.3% placed, 55.0% final (judged at placement, doc/plan.rst) | 52.3% placed (release 1.1's placement), 55.1% final | 53.6% placed, 56.4% final | 53.8% placed, 56.8% final | 53.6% placed, 56.3% final | 53.6% placed, 56.2% final |
+| die area | fixed at RTL freeze | 27,225 um2 bounding box (L of 22,869 um2) | the same | the same | the same | the same | the same | the same |
+| static IR drop | 0.4% scm_tx, 2% scm, 3% both levels added at 1.25 times the workload | scm_tx 0.369%; scm 1.26%; added 1.68% | scm_tx 0.235%; scm 0.80%; added 1.13% | scm_eco 0.80%; added 1.13% | scm_tx 0.265%; scm 1.02%; added 1.29% | scm_tx 0.265%; scm 0.93%; added 1.29% | scm_tx 0.265%; scm 0.91%; added 1.28% | scm_tx 0.265%; scm 0.92%; added 1.28% |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 28 of 30 and 19 of 20 (partition) | 99.1%, 99.0%; 27 of 30 and 14 of 20 (top), 27 of 30 and 19 of 20 (partition, own bench) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (scm_eco) | 99.1%, 99.0%; 27 of 30 and 15 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) | 99.1%, 98.8%; 27 of 30 and 16 of 20 (top); 98.6%, 99.0%; 28 of 30 and 19 of 20 (partition) |
+| VDD_TX cut (own check) | no unknown in an always-on flop or output, bypass coefficients correct | passes, 3,685 flops, two cuts | passes, 3,685 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,703 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts | passes, 3,710 flops, two cuts, 5,984 bypass coefficients in the cuts |
+| clamps (own check) | every scm_tx output clamped outside the partition | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it | passes, 74 outputs, each named in the UPF with the enable that the netlist gives it |
+| flat timing (own check) | both levels together in every mode at SS and FF | worst setup +5.0 ps, hold +1.0 ps | worst setup +9.1 ps, hold +1.0 ps | worst setup +10.6 ps, hold +1.0 ps | worst setup +1.9 ps, hold +2.0 ps | worst setup +5.0 ps, hold +3.2 ps | worst setup +1.7 ps, hold +3.2 ps | worst setup +5.8 ps, hold +3.2 ps |
+| sign-off | SIGNOFF PASS at both levels | PASS with --release | PASS with --release | PASS with --release at scm_tx, scm and scm_eco (E2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (C4) | PASS with --release at scm_tx and scm (D2, one make signoff from an empty build/) | PASS with --release at scm_tx and scm (G2, one make signoff from an empty build/) |
+
+## Release 2.3
+
+Release 2.3 stops every stream port from taking part in a transfer at the edge at which the
+logic behind it enters reset (run record runs/release23.rst):
+
+- gain_ready is low from the edge at which the synchronized core reset takes hold, so no word
+  is taken at that edge, and a word offered there stays with the generator and is written
+  after the reset. coef_valid is low from the same edge, and ring_out_valid from the edge at
+  which the ring reset clears the node. Each output is its register ANDed with the inverted
+  synchronized reset of its domain (doc/interface.rst, "Resets").
+- Bench cases written by engineers who did not write the RTL: a train of gain words offered at
+  every edge, with the core reset's first edge stepped across it at four phases of the period
+  and the refused word read back through the coefficients, and a forwarded ring frame met by a
+  ring reset (resets runs). Every run now fails on a transfer at a reset's first edge.
+- The layout was made again from synthesis and closed on the flow of release 2.2, with more
+  setup margin at the top (+8.9 ps, was +1.7 ps). The new output paths have 60 ps (coef_valid)
+  and 68 ps (gain_ready) to spare at SS from the reset synchronizer (tx_on, G1's routed top,
+  read with signoff's parasitics in a scratch session). No ECO or metal patch of an earlier
+  layout is in the flow; release 1.2's are at 080e7bc, and the vias stage (flow/vias.tcl)
+  stays in the flow because the router does not know V1.S.2.
 
 ## Release 2.2
 
@@ -158,9 +183,9 @@ commit's runs/signoff.csv (runs/release.rst). Release 1.1 does the same at 0f61a
 
 `make handoff` gathers the views in build/handoff with a manifest of checksums, and `make
 handoff-check` reads them back and compares the top's Liberty views with the routed database
-(doc/handoff.rst). The views are release 2.2's, timed at 833 ps, and the check's results are in
-runs/release22.rst. Release 2.1's, 2.0's, 1.2's and 1.1's are in runs/release21.rst,
-runs/release20.rst, runs/release12.rst and runs/release11.rst.
+(doc/handoff.rst). The views are release 2.3's, timed at 833 ps, and the check's results are in
+runs/release23.rst. Release 2.2's, 2.1's, 2.0's, 1.2's and 1.1's are in runs/release22.rst,
+runs/release21.rst, runs/release20.rst, runs/release12.rst and runs/release11.rst.
 
 | view | files |
 |---|---|
@@ -205,44 +230,50 @@ runs/release20.rst, runs/release12.rst and runs/release11.rst.
   mapping (24,057 cells against 23,969), and with it placement and the tree. C3 met a slow
   H-tree net and C4 three V1.S.2 pairs that the working run of the same function did not; the
   clock tree stage and the vias stage now repair both classes. Release 2.2's one-signal change
-  gave 23,915 cells, and D2's vias stage found no pair. The router does not know V1.S.2
+  gave 23,915 cells and release 2.3's three gates 24,006, and the vias stages of D2 and G2
+  found no pair. The router does not know V1.S.2
   at all, and signoff's DRC reads 58 of the die's 289 windows; the kit's V1.S.2 rule run alone
   on C4's whole top GDS found three pairs before the vias stage and none after it, and none on
-  D2's (a diagnosis outside the repository, not a sign-off).
+  D2's or G2's (a diagnosis outside the repository, not a sign-off).
 - Scan stitching hangs the next flop's SI and its wire on every operand register's QN, which
   took the top's worst placed path from -2.7 to -120.3 ps (284 ps of slew on one QN) until the
   tree stage's repair mended it. The stitch order does not look at timing.
-- Setup margins are small: +1.7 ps at the top and +5.8 ps in the partition (D2). The top's worst
-  path runs from a receive operand register (u_rx.u_array.left_element[0][7]) into a MAC
-  column's byte product (g_column[1].u_mac.byte_product[0][49]), the class of release 2.0's
-  worst path (+1.9 ps), whose Booth multiplier's carry-save tree is mostly LVT; the other paths
-  of D2 were not classed again. The operand registers launch about 35 ps after their capture
-  registers at SS, and the useful-skew lever was dropped (review S2).
+- Setup margins are small: +8.9 ps at the top and +5.8 ps in the partition (G2). The top's worst
+  path runs from a receive operand register (u_rx.u_array.left_element[0][12]) into a MAC
+  column's byte product (g_column[0].u_mac.byte_product[1][16]), the class of release 2.0's
+  worst path, whose Booth multiplier's carry-save tree is mostly LVT; the other paths of G2
+  were not classed again. The margin moves with any change of synthesis (+1.7 ps in release
+  2.2). The operand registers launch about 35 ps after their capture registers at SS, and the
+  useful-skew lever was dropped (review S2).
 - The partition's hold input reaches the root store's gate enable with -8.5 ps after global
   route; the routed partition met it (worst +5.8 ps), and flat timing gives the same path more
   than 60 ps (review S4). The budget of 40% of the period stays as it was.
 - Hold margins are small: +3.2 ps at FF inside the partition and in flat timing (tx_on FF), and
-  +4.3 ps at the top (D2). All meet the bar, and hold repair works to 5 ps.
-- The ECO stage's first round routes the whole design again on its guides (29,284 nets at the
-  top in D2), as every first round of flow/eco.tcl does.
+  +4.0 ps at the top (G2). All meet the bar, and hold repair works to 5 ps.
+- The ECO stage's first round routes the whole design again on its guides, as every first
+  round of flow/eco.tcl does.
 - Four wrong designs pass the release 1.2 bench (runs/function.rst, "Release 1.2 bench"): a
   count one edge late or a clear that drops its own edge's count look, at the ports, like a
   ring access one edge away, which the interface allows; and at COLUMNS = 2 every hold edge
   repeats an odd step, so the hold clauses of the bank and window rules cannot be told apart.
-- The interface note now says that the gain port takes and loses a word at the edge at which
-  the synchronized core reset takes hold ("Resets"); the bench treats it as lost, and the RTL
-  keeps that behaviour.
+- gain_ready is low from the edge at which the synchronized core reset takes hold, so no word
+  is taken at that edge; coef_valid and ring_out_valid are likewise low from their reset's
+  first edge (doc/interface.rst, "Resets"). Outside the gain train case, the bench still
+  treats a word taken at the two edges before as possibly lost, although the interface note
+  says which of them are written, and the reset's phase within a period changes nothing in
+  its simulation without delays.
 - The SRAM views are typical only, so paths through the memories, power and IR drop are
   estimates (doc/integration.rst, "Estimates"). The power goal is met on that estimate.
-- The worst clock network pin is 70.6 ps at SS (the corner-turn SRAM's gate output) and 50.3 ps
-  at TT (D2), so every clock network pin meets 60 ps at TT. Release 1.2's H-tree net
+- The worst clock network pin is 70.6 ps at SS (the corner-turn SRAM's gate output) and 47.1 ps
+  at TT (G2), so every clock network pin meets 60 ps at TT. Release 1.2's H-tree net
   clknet_4_7_0_clk (70.5 ps at SS) was rebuilt with the tree and cost no slack at 833 ps.
-- The top's clock tree has 74 delay buffers in D2 (147 in C4, 83 in release 1.2), since the
-  SRAM gates are fed higher up the tree.
+- The top's clock tree has 96 delay buffers in G2 (74 in D2, 147 in C4, 83 in release 1.2),
+  since the SRAM gates are fed higher up the tree.
 - Review finding P1: the tree stage reports the SRAM gates' enable slack but does not fail on
   it; sign-off judges it.
 - Mutant survivors: at the top 21, 22, 25, 92, 96, 98 and 104, the logic that survived in
-  release 2.0 under new numbers (runs/function.rst, "Release 2.2 bench"), and at the partition
+  release 2.0 under new numbers (runs/function.rst, "Release 2.2 bench" and "Release 2.3
+  bench"), and at the partition
   7, 23 and 106, each with its reason in runs/function.rst. The partition's 24 is caught by the partition
   bench, which counts in ordinary runs but not at a release.
 - Release 1.1's top views give the clk pin's max_clock_tree_path below its minimum, and its own
