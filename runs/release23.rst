@@ -28,8 +28,7 @@ its reset clears at the same edge at which a transfer can still happen.
 Tests
 -----
 
-The cases were written from the interface note by engineers who did not write the RTL
-(6146062, tb/scm_tb.sv).
+The cases were written from the interface note, apart from the RTL (6146062, tb/scm_tb.sv).
 
 - Bench-wide rules, in every run: gain_ready high, or a gain word taken, at f + 2 fails;
   coef_valid must be low from f + 2 until release; ring_out_valid must be low from ring edge

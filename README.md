@@ -74,7 +74,7 @@ logic behind it enters reset (run record runs/release23.rst):
   after the reset. coef_valid is low from the same edge, and ring_out_valid from the edge at
   which the ring reset clears the node. Each output is its register ANDed with the inverted
   synchronized reset of its domain (doc/interface.rst, "Resets").
-- Bench cases written by engineers who did not write the RTL: a train of gain words offered at
+- Bench cases, written from the interface note apart from the RTL: a train of gain words offered at
   every edge, with the core reset's first edge stepped across it at four phases of the period
   and the refused word read back through the coefficients, and a forwarded ring frame met by a
   ring reset (resets runs). Every run now fails on a transfer at a reset's first edge.
