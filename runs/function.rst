@@ -310,9 +310,9 @@ of them in the file list. The two mutants drawn in the new logic (93 and 108) ar
        in an assertion only (as 110 above)
 
 A run that starts a core reset in the middle of a read of 0x008 is not judged, because the
-bench's model cannot place that read's edge, and the tests avoid it. The bench takes a gain
-word that the port accepts at the edge at which the synchronized core reset takes hold as
-lost. The interface note did not say whether that edge may take a word. The release 1.1 RTL takes
+bench's model cannot place that read's edge, and the tests avoid it. The bench of that release
+took a gain word that the port accepted at the edge at which the synchronized core reset takes
+hold as lost. The interface note did not say whether that edge may take a word. The release 1.1 RTL takes
 it (seed 2 of the resets run), and the note then said that such a word is taken and lost
 ("Resets"). Release 2.3 refuses that word and the bench fails on it (section "Release 2.3
 bench").
